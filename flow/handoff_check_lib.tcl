@@ -169,9 +169,24 @@ dict for {key value} $counts {
 }
 
 # against the block
-# The block's own figures come from the final database at this corner, from its pins, with the same
-# load. The model adds the capacitance of its output pin to that load, which the tolerance covers.
+# The block's own figures come from the final database at this corner, from its pins, with the
+# external load HANDOFF_LOAD_FF on the output, which the block's own net already adds its pin to.
+# The model adds the capacitance of its output pin to the external load, so the comparison takes that
+# capacitance off the load here, and both then drive the same total.
 lassign $::env(HANDOFF_COMPARE) compare_input compare_output compare_clock
+set lib_pins [get_lib_pins */$::env(TOP)/$compare_output]
+if {[llength $lib_pins] != 1} {
+  fail "the model has [llength $lib_pins] pins named $compare_output"
+  finish "timing model $corner"
+}
+set pin_cap [get_property [lindex $lib_pins 0] capacitance]
+if {![string is double -strict $pin_cap]} {
+  fail "no capacitance on the model's pin $compare_output"
+  finish "timing model $corner"
+}
+set_load [expr {$::env(HANDOFF_LOAD_FF) - $pin_cap}] [get_ports $compare_output]
+puts [format "load %s %.3f fF external and %.3f fF of the model's pin" $compare_output \
+  [expr {$::env(HANDOFF_LOAD_FF) - $pin_cap}] $pin_cap]
 set block {}
 set channel [open $checks/block_$corner.txt]
 while {[gets $channel line] >= 0} {

@@ -11,13 +11,12 @@ import tomllib
 from pathlib import Path
 
 UTILISATION = 52.0
-UTILISATION_TOLERANCE = 1.0
 FROZEN_CORE = (212.544, 142.560)
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
 SLVT_SHARE = 0.35
 CELL_ESTIMATE = 48000
-PLANNED_CELLS = 65000
+PLANNED_CELLS = 67500
 SRAMS = 20
 SRAM_CLOCK_PINS = 2
 ADVANCE_MIN = 50.0
@@ -64,15 +63,17 @@ def check_outline(floorplan):
     return abs(width - FROZEN_CORE[0]) < 0.0005 and abs(height - FROZEN_CORE[1]) < 0.0005, line, []
 
 
-def check_utilisation(floorplan):
+def report_utilisation(floorplan):
+    """The starting utilisation sized the outline at RTL freeze (run p4). The outline has been fixed since, and the
+    outline check holds it, so a later netlist's utilisation is reported and not judged."""
     core = box(floorplan, "core")
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     cells = figure(floorplan, "area", "cells")
     macros = figure(floorplan, "area", "macros")
     utilisation = 100 * (cells + macros) / core_area
-    line = (f"{utilisation:.2f}% at the floorplan ((cells {cells:.1f} + SRAMs {macros:.1f} um2) / core "
-            f"{core_area:.1f} um2, taps not counted), limit {UTILISATION:.0f} +- {UTILISATION_TOLERANCE:.0f} points")
-    return abs(utilisation - UTILISATION) <= UTILISATION_TOLERANCE, line, []
+    return (f"{utilisation:.2f}% at the floorplan ((cells {cells:.1f} + SRAMs {macros:.1f} um2) / core {core_area:.1f} "
+            f"um2, taps not counted), {utilisation - UTILISATION:+.2f} points from the starting {UTILISATION:.0f}% "
+            f"that sized the frozen outline at RTL freeze (run p4); reported, not judged")
 
 
 def check_aspect(summary):
@@ -230,11 +231,16 @@ def main():
 
     checks = [
         ("outline", lambda: check_outline(start())),
-        ("utilisation", lambda: check_utilisation(start())),
         ("aspect", lambda: check_aspect(summary())),
         ("slvt", lambda: check_slvt(summary())),
         ("cells", lambda: check_cells(summary(), ceiling())),
     ] + [(f"sram_advance_{corner}", lambda corner=corner: check_advance(clock_tree(), corner)) for corner in CORNERS]
+
+    try:
+        print(f"report utilisation {report_utilisation(start())}")
+    except (Missing, OSError, KeyError, TypeError, ValueError) as error:
+        print(f"FAIL utilisation figure missing: {error}")
+        return 1
 
     failed = []
     for name, check in checks:

@@ -1,0 +1,217 @@
+# Slew and capacitance repair on the routed database, and an incremental route of what changed
+set load_corners {SS FF}
+source $::env(FLOW_DIR)/load.tcl
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+read_sdc constraints/fre_func.sdc
+set_propagated_clock [all_clocks]
+set out $::env(STAGE_DIR)
+
+# The parasitics were extracted from this database in a session of their own, because extraction
+# drops the router's patches and this session writes the database back.
+foreach corner $load_corners {
+  read_spef -corner $corner $::env(SPEF)
+}
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT_M2)
+set_dont_use $::env(DONT_USE)
+
+# nets over a limit
+set report [open $out/repair.txt w]
+fconfigure $report -buffering line
+set repair_nets {}
+foreach corner $load_corners {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -scenes $corner -digits 1
+  set checks [sta::redirect_string_end]
+  set count 0
+  foreach line [split $checks \n] {
+    if {![regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> name]} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      error "no pin $name"
+    }
+    dict set repair_nets [get_full_name [get_nets -of_objects $pin]] 1
+    incr count
+  }
+  puts $report "before: $count pins over a limit at $corner"
+}
+puts $report "before: [dict size $repair_nets] nets to repair: [dict keys $repair_nets]"
+
+# clock sinks over the clock slew target at TT, from flow/eco_repair_clocks.tcl
+set clock_actions {}
+set file [open $::env(CLOCK_ACTIONS) r]
+foreach line [split [read $file] \n] {
+  if {[string trim $line] ne ""} {
+    lappend clock_actions $line
+  }
+}
+close $file
+puts $report "before: [llength $clock_actions] clock sinks over the target"
+
+if {[dict size $repair_nets] == 0 && [llength $clock_actions] == 0} {
+  close $report
+  write_db $out/fre_repair.odb
+  exit
+}
+
+# repair
+# Only the nets over a limit are repaired, so that nets on paths with little slack keep their
+# wires. Every other net is held by dont_touch for the repair alone. The margin allows for the
+# routed wire, which runs longer than the repair's estimate.
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+global_route -start_incremental
+
+# A sink moves to the leaf of the same parent that already runs past it. A leaf that is routed
+# again has one of its sinks taken off and put back, which marks it for the incremental global
+# route, so that it gets new guides on the clock's layers.
+set clock_nets {}
+foreach action $clock_actions {
+  switch [lindex $action 0] {
+    swap {
+      lassign $action - inst_name pin_name from_name to_name
+      set iterm [[$block findInst $inst_name] findITerm $pin_name]
+      set to [$block findNet $to_name]
+      if {$iterm eq "NULL" || $to eq "NULL" || [[$iterm getNet] getName] ne $from_name} {
+        error "clock action $action does not match the database"
+      }
+      $iterm disconnect
+      $iterm connect $to
+      lappend clock_nets [$block findNet $from_name] $to
+      puts $report "clock: $inst_name/$pin_name moved from $from_name to $to_name"
+    }
+    reroute {
+      set net [$block findNet [lindex $action 1]]
+      if {$net eq "NULL"} {
+        error "clock action $action does not match the database"
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $net
+          break
+        }
+      }
+      lappend clock_nets $net
+      puts $report "clock: [$net getName] routed again"
+    }
+    default {
+      error "unknown clock action $action"
+    }
+  }
+}
+
+set untouched {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![$net isDoNotTouch] && ![dict exists $repair_nets [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend untouched $net
+  }
+}
+repair_design -slew_margin $::env(REPAIR_MARGIN) -cap_margin $::env(REPAIR_MARGIN)
+foreach net $untouched {
+  $net setDoNotTouch 0
+}
+
+# Only new and resized cells may move in legalization.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    lappend changed $inst
+    puts $report "added $name [[$inst getMaster] getName]"
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+    puts $report "resized $name [dict get $masters $name] to [[$inst getMaster] getName]"
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+if {[llength $changed] == 0 && [dict size $repair_nets] > 0} {
+  error "repair_design changed no cell on [dict size $repair_nets] nets over a limit"
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Every net on a changed cell is routed again from its new guides.
+set rerouted {}
+foreach net $clock_nets {
+  if {[lsearch -exact $rerouted $net] < 0} {
+    lappend rerouted $net
+  }
+}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $rerouted $net] < 0} {
+      lappend rerouted $net
+    }
+  }
+}
+foreach net $rerouted {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts $report "changed: [llength $changed] cells, [llength $rerouted] nets"
+global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
+
+# fill
+# The fill goes back ahead of the router, as in the route stage, since the decaps carry M1
+# obstructions that the router must see.
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+# pin access
+# The routed database keeps the router's pin access for every cell, and new or resized cells have
+# none. The router stops with a crash when it writes back such a mixed set, so the whole set is
+# dropped and pin access is found again for every cell.
+set cell_masters {}
+set slots 0
+foreach inst [$block getInsts] {
+  dict set cell_masters [[$inst getMaster] getName] [$inst getMaster]
+  set slots [expr {max($slots, [$inst getPinAccessIdx] + 1)}]
+  $inst setPinAccessIdx -1
+}
+foreach master [dict values $cell_masters] {
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      for {set slot 0} {$slot < $slots} {incr slot} {
+        $mpin clearPinAccess $slot
+      }
+    }
+  }
+}
+foreach access_point [$block getAccessPoints] {
+  odb::dbAccessPoint_destroy $access_point
+}
+
+# route
+detailed_route -output_drc $out/repair_drc.rpt -verbose 1
+
+set drc [open $out/repair_drc.rpt r]
+set violations [regexp -all -line {^\s*violation type} [read $drc]]
+close $drc
+puts $report "after: $violations routing violations"
+close $report
+if {$violations > 0} {
+  error "detailed route left $violations violations, see $out/repair_drc.rpt"
+}
+
+write_db $out/fre_repair.odb

@@ -1,0 +1,70 @@
+# Slew and capacitance repair on the routed database, between the timing ECO and the final stage
+
+# Nets over a limit are repaired to REPAIR_MARGIN percent under it. Clock sinks over
+# CLOCK_SLEW_TARGET ps at TT (sign-off's limit is 60 ps) move to a leaf of the same parent within
+# SWAP_DISTANCE um, or have their leaf routed again.
+REPAIR_MARGIN := 20
+CLOCK_SLEW_LIMIT := 60
+CLOCK_SLEW_TARGET := 58
+SWAP_DISTANCE := 5
+REPAIR_VARS := REPAIR_MARGIN CLOCK_SLEW_TARGET SWAP_DISTANCE RCX_RULES DONT_USE FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2
+REPAIR_TIMING := $(foreach mode,func shift,$(foreach corner,SS FF,timing_$(mode)_$(corner).txt))
+
+.PHONY: repair
+
+repair: $(BUILD)/repair/repair_summary.txt
+
+$(BUILD)/repair/inputs.sha: $(BUILD)/eco/fre_eco.odb FORCE
+	$(call stamp,$< flow/load.tcl flow/eco_repair.tcl flow/eco_repair_extract.tcl flow/eco_repair_clocks.tcl constraints/fre_func.sdc,$(REPAIR_VARS))
+
+# The routed database is extracted in a session of its own, and the repair reads the SPEF.
+$(BUILD)/repair/before/fre_eco.spef: $(BUILD)/repair/inputs.sha
+	$(call run,INPUT=$(BUILD)/eco/fre_eco.odb SPEF=$@ $(OPENROAD) flow/eco_repair_extract.tcl,extract)
+	@sed 's/^/before: /' $(@D)/fre_eco.electrical.txt
+
+# clock sinks over the target at TT, and what the repair does with each
+$(BUILD)/repair/before/clock_actions.list: $(BUILD)/repair/before/fre_eco.spef
+	$(call run,INPUT=$(BUILD)/eco/fre_eco.odb SPEF=$< TT_LIBS="$(TT_LIBS)" CLOCK_SLEW_TARGET=$(CLOCK_SLEW_TARGET) \
+	  SWAP_DISTANCE=$(SWAP_DISTANCE) CLOCK_ACTIONS=$@ $(OPENROAD) flow/eco_repair_clocks.tcl,clocks)
+	@sed 's/^/before: /' $(@D)/clock_actions.txt
+
+$(BUILD)/repair/fre_repair.odb: $(BUILD)/repair/before/fre_eco.spef $(BUILD)/repair/before/clock_actions.list
+	$(call run,STAGE_DIR=$(@D) INPUT=$(BUILD)/eco/fre_eco.odb SPEF=$< REPAIR_MARGIN=$(REPAIR_MARGIN) \
+	  CLOCK_ACTIONS=$(BUILD)/repair/before/clock_actions.list $(OPENROAD) flow/eco_repair.tcl,repair)
+	@grep -E '^(before|changed|after)' $(@D)/repair.txt
+
+$(BUILD)/repair/after/fre_repair.spef: $(BUILD)/repair/fre_repair.odb flow/eco_repair_extract.tcl
+	$(call run,INPUT=$< SPEF=$@ $(OPENROAD) flow/eco_repair_extract.tcl,extract)
+
+# after the repair, every clock sink against the limit itself
+$(BUILD)/repair/after/clock_actions.list: $(BUILD)/repair/after/fre_repair.spef flow/eco_repair_clocks.tcl
+	$(call run,INPUT=$(BUILD)/repair/fre_repair.odb SPEF=$< TT_LIBS="$(TT_LIBS)" CLOCK_SLEW_TARGET=$(CLOCK_SLEW_LIMIT) \
+	  SWAP_DISTANCE=$(SWAP_DISTANCE) CLOCK_ACTIONS=$@ $(OPENROAD) flow/eco_repair_clocks.tcl,clocks)
+
+$(BUILD)/repair/before/timing_%.txt: $(BUILD)/repair/before/fre_eco.spef flow/corner_timing.tcl constraints/fre_func.sdc constraints/fre_shift.sdc
+	$(call run,STAGE_DIR=$(@D) INPUT=$(BUILD)/eco/fre_eco.odb SPEF=$< MODE=$(word 1,$(subst _, ,$*)) \
+	  CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/corner_timing.tcl,timing_$*)
+
+$(BUILD)/repair/after/timing_%.txt: $(BUILD)/repair/after/fre_repair.spef flow/corner_timing.tcl constraints/fre_func.sdc constraints/fre_shift.sdc
+	$(call run,STAGE_DIR=$(@D) INPUT=$(BUILD)/repair/fre_repair.odb SPEF=$< MODE=$(word 1,$(subst _, ,$*)) \
+	  CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/corner_timing.tcl,timing_$*)
+
+# Before and after, side by side. The stage fails where a pin is still over a limit, where a slack
+# that met now misses, or where one that missed misses by more.
+$(BUILD)/repair/repair_summary.txt: $(BUILD)/repair/before/fre_eco.spef $(BUILD)/repair/after/fre_repair.spef \
+  $(BUILD)/repair/before/clock_actions.list $(BUILD)/repair/after/clock_actions.list \
+  $(addprefix $(BUILD)/repair/before/,$(REPAIR_TIMING)) $(addprefix $(BUILD)/repair/after/,$(REPAIR_TIMING))
+	@{ paste -d' ' $(BUILD)/repair/before/fre_eco.electrical.txt $(BUILD)/repair/after/fre_repair.electrical.txt \
+	  | awk '{ printf "%-6s slew pins %4d to %4d, capacitance pins %4d to %4d\n", $$1, $$3, $$8, $$5, $$10 }'; \
+	  for name in $(REPAIR_TIMING); do \
+	    paste -d' ' <(grep -E '^(setup|hold)' $(BUILD)/repair/before/$$name) <(grep -E '^(setup|hold)' $(BUILD)/repair/after/$$name) \
+	    | awk -v case=$$(basename $$name .txt | sed 's/^timing_//') '{ printf "%-10s %-5s WNS %8.1f to %8.1f ps\n", case, $$1, $$4, $$17 }'; \
+	  done; \
+	  printf 'TT     clock sinks over %s ps %4d to %4d\n' $(CLOCK_SLEW_LIMIT) \
+	    $$(awk -v l=$(CLOCK_SLEW_LIMIT) '$$2 + 0 > l' $(BUILD)/repair/before/clock_actions.txt | wc -l) \
+	    $$(grep -c . $(BUILD)/repair/after/clock_actions.list); } > $@.new
+	@cat $@.new
+	@awk '$$2 == "slew" && ($$6 + $$11) > 0 { print "FAIL " $$1 " pins still over a limit"; bad = 1 } \
+	  $$3 == "WNS" && $$6 < 0 && $$6 < $$4 { print "FAIL " $$1 " " $$2 " worse"; bad = 1 } \
+	  $$2 == "clock" && $$9 > 0 { print "FAIL clock sinks still over the limit"; bad = 1 } END { exit bad }' $@.new
+	@mv $@.new $@
