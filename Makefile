@@ -125,6 +125,8 @@ $(BUILD)/eco/fre_eco.odb: $(BUILD)/eco/inputs.sha
 	$(call run,STAGE_DIR=$(@D) INPUT=$(BUILD)/route/fre_route.odb SWAPS=$(@D)/eco_swaps.txt $(OPENROAD) flow/eco_apply.tcl,eco_apply)
 
 # final database, netlist, DEF and SPEF
+# The post-route slew repair (make repair, mk/eco_repair.mk) is not in this chain: its route did not
+# converge in run p8.
 $(BUILD)/final/inputs.sha: $(BUILD)/eco/fre_eco.odb FORCE
 	$(call stamp,$< flow/load.tcl flow/final.tcl,$(FINAL_VARS))
 
@@ -313,14 +315,21 @@ scan-shift-cases: $(BUILD)/place/fre_place.odb
 early: $(BUILD)/place/fre_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $<
 
-# Sign-off: the command's whole run on the final database, and the project's own scripts. Each script
-# runs even when another fails, and make fails at the end if any did. The command exits 0 when every
-# failure is listed in signoff/pending.
+# Sign-off of both revisions: A0 from the flow, A1 by the metal-only ECO on A0's final database.
+# Each revision gets the command's whole run, the project's own scripts and the hand-off views. Each
+# step runs even when another fails, and make fails at the end if any did. The command exits 0 when
+# every failure is listed in signoff/pending.
 OWN_CHECKS := check spares-final scan-shift-final targets xcheck idle-power formal
+A1_OWN_CHECKS := a1-edge a1-edge-cases layer-compare spare-map
+SIGNOFF_A1_CONFIG := signoff/fre_a1.toml
 
-signoff: final
-	@failed=""; for target in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
-	  signoff run $(SIGNOFF_CONFIG) --out build/signoff/fre || failed="$$failed signoff"; \
+signoff: final a1-final a1-synth a1-sources
+	@failed=""; for target in $(OWN_CHECKS) $(A1_OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
+	  signoff run $(SIGNOFF_CONFIG) --out build/signoff/fre || failed="$$failed signoff-a0"; \
+	  signoff run $(SIGNOFF_A1_CONFIG) --out build/signoff/fre_a1 || failed="$$failed signoff-a1"; \
+	  $(MAKE) --no-print-directory handoff || failed="$$failed handoff-a0"; \
+	  $(MAKE) --no-print-directory handoff HANDOFF_DESIGN=fre_a1 || failed="$$failed handoff-a1"; \
 	  if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 model-test:
@@ -336,4 +345,4 @@ clean:
 	rm -rf $(BUILD)
 
 # A1 stepping, its bench, and the hand-off views of each revision
-include mk/a1.mk mk/a1_bench.mk mk/handoff.mk mk/formal.mk
+include mk/a1.mk mk/a1_bench.mk mk/a1_eco.mk mk/handoff.mk mk/formal.mk mk/eco_repair.mk

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Holds the spare cells of a placed or final database to the area and reach targets."""
+"""Holds the spare cells of a placed or final database to the area and reach targets, and writes the
+spare-cell map of a revision with the spares that a metal-only change has used."""
 
 import argparse
 import math
@@ -45,6 +46,19 @@ foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]]} {
     puts [format "spare %s %s %s %.6f %s" [$inst getName] [$master getName] [$inst getPlacementStatus] $cell \
       [box_um [$inst getBBox] $dbu]]
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      set direction [expr {[$iterm isOutputSignal] ? "out" : "in"}]
+      puts "pin [$inst getName] [$mterm getName] $direction [expr {$net eq "NULL" ? "-" : [$net getName]}]"
+    }
+    set use [odb::dbStringProperty_find $inst a1_use]
+    if {$use ne "NULL" && $use ne ""} {
+      puts "use [$inst getName] [$use getValue]"
+    }
   }
 }
 puts [format "cells %d %.4f" $count $area]
@@ -79,6 +93,8 @@ def parse_dump(text):
     core = None
     macros = []
     spares = []
+    pins = {}
+    uses = {}
     cells = None
     ended = False
     for number, line in enumerate(text.splitlines(), 1):
@@ -95,6 +111,10 @@ def parse_dump(text):
                 box = tuple(float(value) for value in fields[5:])
                 spares.append({"name": fields[1], "master": fields[2], "status": fields[3],
                                "area": float(fields[4]), "box": box})
+            elif fields[0] == "pin" and len(fields) == 5:
+                pins.setdefault(fields[1], []).append((fields[2], fields[3], fields[4]))
+            elif fields[0] == "use" and len(fields) >= 3:
+                uses[fields[1]] = " ".join(fields[2:])
             elif fields[0] == "cells" and len(fields) == 3:
                 cells = (int(fields[1]), float(fields[2]))
             elif fields[0] == "end" and len(fields) == 1:
@@ -107,6 +127,9 @@ def parse_dump(text):
         raise Unreadable("the dump has no end line")
     if core is None or cells is None:
         raise Unreadable("the dump gives no core box or cell area")
+    for spare in spares:
+        spare["pins"] = pins.get(spare["name"], [])
+        spare["use"] = uses.get(spare["name"], "")
     return core, macros, spares, cells
 
 
@@ -157,11 +180,45 @@ def worst_reach(core, centres):
     return worst
 
 
+def is_used(spare, cluster):
+    """A spare is used once an input leaves its cluster's ties or its output drives a net. A flop's
+    clock, scan enable and scan input are wired in A0 already, so only its data input counts."""
+    ties = (f"spare_{cluster}_high", f"spare_{cluster}_low")
+    if spare["master"].startswith("TIE"):
+        return False
+    for pin, direction, net in spare["pins"]:
+        if spare["master"].startswith("SDF"):
+            if pin == "D" and net not in ties:
+                return True
+        elif direction == "out" and net != "-" or direction == "in" and net not in ties:
+            return True
+    return False
+
+
+def write_map(path, revision, database, clusters, used):
+    lines = [f"# spare-cell map of {revision}, from {database}",
+             "# cluster centre_x_um centre_y_um instance master x_um y_um use"]
+    for name in sorted(clusters):
+        x, y = centre(clusters[name])
+        for spare in sorted(clusters[name], key=lambda one: one["name"]):
+            use = "-"
+            if spare["name"] in used:
+                wiring = " ".join(f"{pin}={net}" for pin, _, net in spare["pins"])
+                use = f"{spare['use'] or 'used'}: {wiring}"
+            lines.append(f"{name} {x:.3f} {y:.3f} {spare['name']} {spare['master']} "
+                         f"{spare['box'][0]:.3f} {spare['box'][1]:.3f} {use}")
+    path.write_text("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("database", type=Path, help="OpenROAD database (.odb), or a dump saved by --save-dump")
     parser.add_argument("--drop", type=Path, help="file naming clusters to leave out, one a line")
     parser.add_argument("--save-dump", type=Path, help="file to keep the database dump in")
+    parser.add_argument("--map", type=Path, help="file to write the spare-cell map to")
+    parser.add_argument("--revision", default="A0", help="revision named in the map")
+    parser.add_argument("--gate-limit", type=int, help="most spare gates that a metal-only change may use")
+    parser.add_argument("--also-used", type=Path, help="file naming spares to count as used, one a line")
     args = parser.parse_args()
 
     try:
@@ -183,6 +240,15 @@ def main():
                     if spare["status"] not in ("PLACED", "FIRM", "LOCKED")]
         if unplaced:
             raise Unreadable(f"{len(unplaced)} spares are not placed, {unplaced[0]} first")
+        if (args.gate_limit is not None or args.map) and not any(spare["pins"] for spare in spares):
+            raise Unreadable("the dump lists no spare pins, so their use cannot be told")
+        used = {spare["name"] for name, members in clusters.items() for spare in members if is_used(spare, name)}
+        names = {spare["name"] for members in clusters.values() for spare in members}
+        for name in read_drops(args.also_used) if args.also_used else []:
+            if name not in names:
+                raise Unreadable(f"spare {name} to count as used is not in {args.database}")
+            print(f"  spare {name} counted as used")
+            used.add(name)
     except (OSError, UnicodeDecodeError, Unreadable) as error:
         print("FAIL read")
         print(f"  {error}")
@@ -230,6 +296,37 @@ def main():
         print(f"  {distance:.2f} um is over {REACH:.0f} um")
     else:
         print("pass reach")
+
+    members = {spare["name"]: spare for group in clusters.values() for spare in group}
+    flops = sorted(name for name in used if members[name]["master"].startswith("SDF"))
+    gates = sorted(name for name in used if name not in flops)
+    print(f"  {len(gates)} spare gates and {len(flops)} spare flops used")
+    for name in flops + gates:
+        print(f"    {name:<24} {members[name]['master']:<22} {members[name]['use'] or '(no use recorded)'}")
+    if args.gate_limit is not None:
+        if len(gates) > args.gate_limit:
+            failed.append("gates")
+            print("FAIL gates")
+            print(f"  {len(gates)} spare gates used, at most {args.gate_limit}")
+        else:
+            print("pass gates")
+        # A used flop must keep its clock and its place in a scan chain.
+        loose = []
+        for name in flops:
+            wiring = {pin: net for pin, _, net in members[name]["pins"]}
+            cluster = SPARE_NAME.match(name).group(1)
+            if wiring.get("CLK", "-") == "-" or wiring.get("SI", "-") in ("-", f"spare_{cluster}_low", f"spare_{cluster}_high") \
+                    or wiring.get("QN", "-") == "-":
+                loose.append(name)
+        if loose:
+            failed.append("flops")
+            print("FAIL flops")
+            print(f"  not clocked or not on a chain: {' '.join(loose)}")
+        else:
+            print("pass flops")
+    if args.map:
+        write_map(args.map, args.revision, args.database, clusters, used)
+        print(f"  map of {args.revision} written to {args.map}")
 
     if failed:
         print(f"spare check failed: {' '.join(failed)}")
