@@ -8,9 +8,9 @@ made and checked. The ports and everything seen at them are in the interface
 specification (``doc/interface.rst``), the floorplan and clocking in the plan
 (``doc/plan.rst``).
 
-The figures come from the final database of run p5 and the views that ``make
-handoff`` wrote from it. The block is not signed off yet (see `Open items`_), and
-A0 will be rebuilt, so every figure below must be read again from the new views.
+The figures come from the final database of run p7 (A0) and the views that ``make
+handoff`` wrote from it. A1 has no routed database yet, so it has no views. Neither
+revision is signed off (see `Open items`_).
 
 Outline and pins
 ----------------
@@ -40,8 +40,9 @@ M9 shape is a supply pin.
 Supplies and IR drop
 --------------------
 
-The block has one supply pair, ``VDD`` and ``VSS``, with its pins on M9: ten straps
-of each, 1.6 um wide, at a pitch of 21.6 um, running from y = 2.151 to 144.729 um.
+The block has one supply pair, ``VDD`` and ``VSS``, with its pins on M9: twenty
+straps of each, 1.6 um wide, at a pitch of 10.8 um, running from y = 2.151 to
+144.729 um.
 The first ``VSS`` strap starts at x = 5.36 um, and each ``VDD`` strap lies 2.0 um
 east of its ``VSS`` strap. The top reaches the straps from the pad layer through
 V9, or with M9 straps of its own laid exactly over them.
@@ -52,9 +53,10 @@ M9 straps held at the rail voltage, so the drop of the top grid from the bumps t
 those straps comes on top of it. The two shares must add up to no more than the
 chip's limit. If the chip allows 5% from a bump to any cell, for example, the top
 may lose at most 2% on the way to the M9 straps of every copy while the block keeps
-its 3%. The block draws about 199 mW (sign-off of run p4), about 1.6 W for the eight
-copies, and its own drop is still 9.34% on ``VDD`` and 8.94% on ``VSS`` (see `Open
-items`_).
+its 3%. The block draws about 211 mW in the workload's full-load window (sign-off of
+run p7, an estimate on the SRAM's typical-only view), about 1.7 W for the eight
+copies, and its own drop is 1.10% on ``VDD`` and 1.07% on ``VSS`` (sign-off of run
+p7).
 
 Clocks and resets
 -----------------
@@ -62,8 +64,8 @@ Clocks and resets
 =============  ========  ============  ============  ============  ================================
 Pin            Period    Latency SS    Latency TT    Latency FF    Notes
 =============  ========  ============  ============  ============  ================================
-``core_clk``   888.9 ps  193 to 326    141 to 250    113 to 209    root clock gates, SRAMs early
-``ring_clk``   5.0 ns    54 to 69      40 to 53      33 to 45      asynchronous to ``core_clk``
+``core_clk``   888.9 ps  199 to 363    149 to 281    120 to 235    root clock gates, SRAMs early
+``ring_clk``   5.0 ns    55 to 70      41 to 54      34 to 46      asynchronous to ``core_clk``
 =============  ========  ============  ============  ============  ================================
 
 The latencies (ps, rising edge) are those of the timing models
@@ -115,8 +117,9 @@ The project's SDC (``constraints/fre_func.sdc`` and ``fre_shift.sdc``) finds tha
 register with a helper of the sign-off tool, so the hand-off SDC is written out by
 OpenSTA for the routed block, with the register named (``-reference_pin``), chosen
 once for the three corners on the extracted parasitics. With it the block times at
-SS to +0.30 ps of setup and +8.45 ps of hold in ``func``, against +0.6 ps of setup
-in sign-off, which loads one corner at a time and so picks the register per corner.
+SS to +7.09 ps of setup and +24.53 ps of hold in ``func`` (run p7), the same setup
+as sign-off's +7.1 ps, which loads one corner at a time and so picks the register
+per corner.
 
 OpenSTA passes no clock edge through a clock gate whose test enable is held high,
 so shift is timed with ``scan_en`` held at the scan flops' ``SE`` pins instead of at
@@ -164,22 +167,22 @@ How the views were checked
 --------------------------
 
 Each check reads its view back with a tool of its own and is first given a copy with
-one fault, which it must reject. The figures are those of the run on the p5
-database.
+one fault, which it must reject. The figures are those of the run on the p7
+database (A0).
 
 ==============  ==============================================  ==================================
 View            Read back and compared                          Broken copy rejected
 ==============  ==============================================  ==================================
 GDS             KLayout: top cell ``fre_top``, outline equal    ``rec_ready`` label removed
-                to the die, a label for all 421 ports and
-                both supplies, 20 SRAM instances
+                to the die, 423 labels (all 421 ports and
+                both supplies), 20 SRAM instances
 abstract        fresh OpenROAD session: size equal to the       ``rec_ready`` pin removed
                 die, every port on its side and layer as the
                 interface specification and the plan give,
-                10 + 10 supply straps on M9, M1 to M7 closed
+                20 + 20 supply straps on M9, M1 to M7 closed
 netlists        linked on the kit's LEF: 421 ports and          the netlist with fill given as
-                74,130 instances (20 SRAMs) without taps,       the logical one
-                fill and decap; 423 ports, 178,366 instances
+                67,201 instances (20 SRAMs) without taps,       the logical one
+                fill and decap; 423 ports, 171,049 instances
                 and every standard cell's supplies connected
                 with them
 timing models   OpenSTA: all ports, clocks marked, 172 inputs   ``rec_ready`` pin removed (each
@@ -189,16 +192,18 @@ timing models   OpenSTA: all ports, clocks marked, 172 inputs   ``rec_ready`` pi
                 ``scan_en`` without arcs; a wrapper timed
                 against the block (below)
 SPEF            OpenSTA with ``fre.v``: every driver with a     one loaded net removed
-                load annotated (3,632 unloaded drivers are
+                load annotated (3,639 unloaded drivers are
                 not)
 SDC             OpenSTA with ``fre.v`` and the SPEF at SS:      the input delays of
                 the same ``check_setup`` report and the same    ``rec_ready`` removed
-                worst slacks as the database, ``func`` +0.30
-                and +8.45 ps, ``shift`` +184.17 and +8.45 ps
+                worst slacks as the database, ``func`` +7.09
+                and +24.53 ps, ``shift`` +181.87 and +24.53 ps
 ==============  ==============================================  ==================================
 
 The timing model was compared with the block on the final database at the same
-corner, with the same load (10 fF) and no derating or uncertainty. The model's
+corner, with the same total load on the output (10 fF, of which the model's own pin
+capacitance is taken off the external load, since the model adds it) and no
+derating or uncertainty. The model's
 figures come from a wrapper that holds the block alone, timed with a propagated
 clock. Setup and hold are what ``desc_valid`` needs at the pin against the edge of
 ``core_clk`` at the pin, and clock-to-output is the arrival at ``rec_valid``
@@ -208,14 +213,15 @@ clock. Setup and hold are what ``desc_valid`` needs at the pin against the edge 
 Corner  ``desc_valid`` setup (ps)    ``desc_valid`` hold (ps)     ``rec_valid`` clock to
         model / block                model / block                output (ps), model / block
 ======  ===========================  ===========================  ============================
-SS      -26.08 / -26.08              152.81 / 152.81              521.95 / 521.08
-TT      -27.33 / -27.33              114.28 / 114.28              374.47 / 373.89
-FF      -28.42 / -28.42              94.63 / 94.63                292.65 / 292.24
+SS      -28.56 / -28.56              160.56 / 160.56              516.42 / 516.37
+TT      -39.30 / -39.30              130.91 / 130.91              374.55 / 374.51
+FF      -44.66 / -44.66              114.25 / 114.25              293.81 / 293.77
 ======  ===========================  ===========================  ============================
 
-The clock-to-output figures differ by under 1 ps because OpenSTA adds the model's
-output pin capacitance (0.33 fF) to the load, which the block's own figure already
-holds. The check allows 1 ps.
+The check allows 1 ps. Until run p7 it compared the model at 10 fF of external load,
+to which OpenSTA adds the model's output pin capacitance, against the block at 10 fF
+in all; on p7's views that gave 1.20 ps at SS and failed, and with equal loads the
+figures agree within 0.05 ps.
 
 Estimates
 ---------
@@ -224,23 +230,22 @@ The kit's SRAM, ``fakeregfile_128x64``, comes with a typical Liberty view only, 
 the flow uses at every corner with a 10% derate of its own. What rests on it is an
 estimate: the SRAM paths inside the block, hold at the SRAM pins at FF, the clock
 latency of the SS and FF models where the SRAM clock pins load the tree, the power of
-199 mW and the IR drop. No port arc of the models passes through an SRAM. The SRAM is
+211 mW and the IR drop. No port arc of the models passes through an SRAM. The SRAM is
 also an abstract without layout, so its 20 cells are empty in the GDS and the
 chip's GDS has no layout for them.
 
 Open items
 ----------
 
-- The block is not signed off. Setup at SS passes by only 0.6 ps in sign-off, and
-  13 pins break the 320 ps slew limit at SS.
-- Static IR drop is 9.34% on ``VDD`` and 8.94% on ``VSS`` against the block's 3%, so
-  the grid, and with it the M8 and M9 straps in the abstract, will be redrawn.
-- The SRAM clock advance at FF is 46.7 ps at its least, below the planned 50 ps.
-- DRC ran on 66 of the die's 330 windows, and ASAP7 has no LVS deck, so the metal
-  was traced to the cell pins instead.
-- A0 is to be rebuilt with a new peel select and a new power grid. Pin positions,
-  latencies and the supply straps can move, and every view must be taken again.
-- The A1 stepping is not started. Its views come from the same make rules once its
-  final database exists. Its timing models must then show arcs on ``desc_flags[0]``.
-- The spare-cell map is written by placement (``build/fre/place/fre_spares.txt``),
-  not by ``make handoff``.
+- A0 is not signed off: one net of the filter's forwarding select reaches 335 ps
+  against the 320 ps slew limit at SS, and two salt flops see 67.7 and 64.3 ps of
+  clock slew at TT against 60 ps. Both are inside the block and change no view, but
+  a fix by post-route repair adds a buffer and moves wires, and every view must then
+  be taken again.
+- A1 has no routed database yet, so none of its views exists. Its timing models must
+  then show arcs on ``desc_flags[0]``, and its mirror flag path, which misses setup
+  at SS by 66 ps on placement parasitics, must first be moved to the west edge.
+- DRC reads a sample of the die's windows, and ASAP7 has no LVS deck, so the metal
+  is traced to the cell pins instead.
+- The spare-cell map of each revision is written by ``make spare-map``
+  (``build/fre/final/fre_spare_map.txt`` for A0), not by ``make handoff``.

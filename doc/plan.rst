@@ -280,14 +280,55 @@ Unit                        Cells (mapped   Main content
 total                       70,565
 ==========================  ==============  ============================================
 
-The flat netlist has 63,174 cells, and placement with repair gives 65,395 (of them
-12,922 flops, 7,254 inverters and 4,201 repair buffers), so the planned size of the
-block is 65,000 placed cells. The flops alone (about 4,700 um\ :sup:`2`) and the
-inverters that the kit's QN-only scan flops need explain most of the difference to
-the first estimate. The cells take about 10,100 um\ :sup:`2`, and at the starting
-utilisation of 52% ((cells + macros) / core) the core is 212.1 x 142.6 um at 3:2
-west to east, inside a die of 216.4 x 146.9 um. The frozen RTL (run p4) gives a core of 212.544 x
-142.560 um inside a die of 216.864 x 146.880 um.
+At run p2 the flat netlist had 63,174 cells, and placement with repair gave 65,395
+(of them 12,922 flops, 7,254 inverters and 4,201 repair buffers). The flops alone
+(about 4,700 um\ :sup:`2`) and the inverters that the kit's QN-only scan flops need
+explain most of the difference to the first estimate. The cells take about 10,100
+um\ :sup:`2`, and at the starting utilisation of 52% ((cells + macros) / core) the
+core is 212.1 x 142.6 um at 3:2 west to east, inside a die of 216.4 x 146.9 um. The
+frozen RTL (run p4) gives a core of 212.544 x 142.560 um inside a die of 216.864 x
+146.880 um, and the outline has stayed there since.
+
+The planned size counts every cell that the final block places, taps, fill and
+decap excepted. Run p7 is on the RTL with a registered key select for each peel
+lane. Its synthesis, mapped by unit (``build/fre/synth/cells_by_unit.txt``), gives:
+
+==========================  ==============  ==========================  ==============
+Unit                        Cells           Unit                        Cells
+==========================  ==============  ==========================  ==============
+``u_merge0`` to ``2``       9,700 each      ``u_peel``                  2,356
+``u_filter``                8,215           ``u_regs``                  1,342
+``u_salt_filter``           5,616           ``u_salt0`` to ``2``        1,519 to 1,522
+``u_export``                4,347           ``u_ring``, ``u_cdc``       502, 360
+``u_lane0`` to ``2``        2,717 to 2,720  ``u_ingress``               325
+resets, gates, top          31              total                       64,913
+==========================  ==============  ==========================  ==============
+
+The flat netlist has 57,951 cells, since flat mapping shares logic across the unit
+boundaries. The placed block of run p7 holds 67,181 cells, by origin:
+
+==========================  ==========  ==================================================
+Origin                      Cells       What
+==========================  ==========  ==================================================
+synthesis                   56,321      cells of the flat netlist that the flow kept
+spare cells                 2,755       scan flops, two-input gates, mux2, inverters
+clock tree                  3,461       tree buffers, leaf loads, SRAM clock buffers
+hold buffers                743         after the chains were stitched in tree order (p6)
+port buffers                413         input and output buffers at the pins
+repair buffers              3,488       slew, capacitance and setup repair up to routing
+total                       67,181      run p7
+==========================  ==========  ==================================================
+
+The corrected planned size of the block is therefore 67,500 placed cells: run p7's
+count rounded up to the next 500, which leaves 319 cells for the repairs after
+routing. The requirements' estimate of about 48,000 placed cells stands beside it
+as the figure that this corrects; it is 41% lower, for the reasons above. The
+project's own check (``flow/targets.py``) holds the final database to 67,500, and
+the locked ceiling of 96,000 stays as it is.
+
+The utilisation of 52% sized the outline at RTL freeze. A later netlist changes
+only the utilisation in the fixed outline, and the own check reports it (50.71% in
+run p7, whose netlist is smaller by the hold buffers that the chain order saved).
 
 From west to east the core holds:
 
