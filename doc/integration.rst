@@ -9,8 +9,8 @@ specification (``doc/interface.rst``), the floorplan and clocking in the plan
 (``doc/plan.rst``).
 
 The figures come from the final database of run p7 (A0) and the views that ``make
-handoff`` wrote from it. A1 has no routed database yet, so it has no views. Neither
-revision is signed off (see `Open items`_).
+handoff`` wrote from it; A1's views come from its final database of run p8 and
+passed the same checks. Neither revision is signed off (see `Open items`_).
 
 Outline and pins
 ----------------
@@ -242,9 +242,11 @@ Open items
   clock slew at TT against 60 ps. Both are inside the block and change no view, but
   a fix by post-route repair adds a buffer and moves wires, and every view must then
   be taken again.
-- A1 has no routed database yet, so none of its views exists. Its timing models must
-  then show arcs on ``desc_flags[0]``, and its mirror flag path, which misses setup
-  at SS by 66 ps on placement parasitics, must first be moved to the west edge.
+- A1 (run p8) is not signed off: its mirror flag path misses setup at SS by 12 ps,
+  it has M1 shorts at the spares' inputs, and the valid meets the mirror gate with
+  no port buffer between. Its views will be taken again once those are fixed. Its
+  timing models have arcs on ``desc_flags[0]`` (173 inputs with setup, against
+  A0's 172).
 - DRC reads a sample of the die's windows, and ASAP7 has no LVS deck, so the metal
   is traced to the cell pins instead.
 - The spare-cell map of each revision is written by ``make spare-map``

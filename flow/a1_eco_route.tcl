@@ -95,6 +95,28 @@ proc foot {via x y} {
   error "[$via getName] has no shape on [$::pin_layer getName]"
 }
 
+# the net whose cell pin holds a point, among the pins of the changed nets (run p8's sign-off found
+# 26 shorts where a restored foot stayed on a spare's tie net)
+proc pin_owner {x y default} {
+  foreach name [dict keys $::changed] {
+    set net [$::block findNet $name]
+    foreach iterm [$net getITerms] {
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[$box getTechLayer] ne $::pin_layer} {
+            continue
+          }
+          lassign [placed_box [$iterm getInst] $box] u1 v1 u2 v2
+          if {$x >= $u1 && $x <= $u2 && $y >= $v1 && $y <= $v2} {
+            return $net
+          }
+        }
+      }
+    }
+  }
+  return $default
+}
+
 # Every via onto the pin layer in the database: {via x y} -> net name.
 proc pin_vias {} {
   set found [dict create]
@@ -177,6 +199,11 @@ dict for {key name} $before {
   lassign $key via_name x y
   set net [$block findNet $name]
   set via_foot [foot [$tech findVia $via_name] $x $y]
+  # The pin under the via may have moved to another net (a spare's input taken off its tie), and
+  # the foot then belongs to that net, or it would short the pin to its old net.
+  if {[dict exists $changed $name]} {
+    set net [pin_owner $x $y $net]
+  }
   if {[covered $via_foot [pin_boxes $net]]} {
     continue
   }
@@ -190,7 +217,7 @@ dict for {key name} $before {
   $encoder addPoint $x $y
   $encoder addRect [expr {$x1 - $x}] [expr {$y1 - $y}] [expr {$x2 - $x}] [expr {$y2 - $y}]
   $encoder end
-  puts $report "restored: $name $via_name at $x $y"
+  puts $report "restored: [$net getName] (A0: $name) $via_name at $x $y"
   incr restored
 }
 dict for {key name} $after {

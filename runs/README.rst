@@ -90,12 +90,12 @@ rest on its typical-only Liberty view and are estimates.
      - 11,033 cells
      - this table; drop maps ``img/p5_drop_vdd.png`` (flow estimate) and ``img/p7_drop_vdd.png`` (sign-off)
    * - p8
-     - post-route repair of A0 (route stopped), A1 ECO to its route
-     - +7.1 (A0, sign-off); -58.3 (A1, placement parasitics)
-     - 0 (A0)
-     - +8.1 (A0, FF)
+     - post-route repair of A0 (route stopped); A1 ECO, route, GDS and a whole sign-off run
+     - -12.1 (A1, sign-off)
+     - -17.6 (A1)
+     - +8.1 (A1, FF)
      - 0 (A1 global route)
-     - 534 after two passes (A1 route, before the rule fix)
+     - 0 (A1 router); 26 M1 shorts in sign-off
      - 67,181 (no cell added)
      - 11,033 cells
      - `p8_repair_and_a1.rst`

@@ -150,3 +150,65 @@ tree (``clknet_0_u_salt_filter.g_word[8].u_gate.gated_clk`` and the like), so a
 spacing that the router applied to the existing wires of nets with a non-default
 rule. Sign-off holds every net to the LEF's spacing. The route script now takes the
 rules off 328 nets for the route and puts them back after it.
+
+With the rules off, the route converged in 38.5 minutes (three passes)::
+
+    [INFO DRT-0199]   Number of violations = 155.     first pass
+    [INFO DRT-0199]   Number of violations = 0.       third pass
+    a1 route: 144 old vias onto the pin layer moved or removed, 52 feet out of their pins restored as patches
+    a1 route: 32 new vias with a foot out of their pin
+
+The same step is the next attempt at A0's post-route repair, whose route showed the
+same bands.
+
+A1's final database, GDS and checks
+-----------------------------------
+
+``make a1-final`` wrote A1's final database and GDS from the routed ECO. The layer
+comparison against A0 (``make layer-compare``, 212 s) changed V1 to M6 and, below
+V1, only M1::
+
+    19/0    M1 drawing         1219621   1219692       32      0.0060  below V1
+    42 layers compared in 212 s; changed from V1 up: 20/0 21/0 25/0 30/0 35/0 40/0 45/0 50/0 55/0 60/0
+    FAIL below_v1
+      19/0 M1 drawing: 32 shapes differ, first at 8.325 71.865 to 8.334 71.876; ...
+
+The 32 shapes, 0.006 um2 in all, are the M1 feet of the 32 new vias that stand out of
+their pins, as the route counted them: the wells, implants, diffusion, gates, V0 and
+every cell are unchanged, and so is every old via foot. The comparison is seen to
+fail on an A1 GDS with one cell moved by a site (``1/0 well drawing: 1 shapes
+differ``). The fix is a pin access for the spares' new connections that keeps each
+via foot inside its pin.
+
+The spare map (``make spare-map``) lists A1's 21 gates and one flop within the limit
+of 30 gates. The edge bench (``make a1-edge``) passes and rejects both bad copies.
+
+A1's whole sign-off (``signoff run signoff/fre_a1.toml``, before A1's rows were
+listed in ``signoff/pending``)::
+
+    FAIL  routing      4 of 7 items passed, 1441 s
+            fail rules/Min_Area/M1: 28 ...: desc_valid at 3.753 76.995 um, spare_c03_high at 8.127 71.901 um, ...
+            fail rules/Short/M1: 38 ...: _00020_ and spare_c64_high at 156.303 142.137 um, ...
+            fail shorts: 26 shorts: a1_valid to desc_valid on M1 at 3.753 76.995 um, ...
+    FAIL  slack        35 of 36 items passed, 324 s
+            fail setup/func/SS: -0.012071 ns (at least 0), desc_flags[0] to encode_enable_q$_SDFF_PP0_/D; 2 of 27975 endpoints miss
+    FAIL  electrical   6 of 13 items passed          (A0's slew net, and port_buffers: desc_valid)
+    FAIL  clocks       14 of 16 items passed         (A0's two salt clock pins)
+    ERROR record       runs/signoff.csv has no row for fre_a1
+    PASS  equiv, frozen, drc, ir (1.10%), power (211.0 mW), lvs, gatesim, bench, ...
+    SIGNOFF FAIL fre_a1 (not signed off): 25 passed; failed: routing, slack, clocks, electrical, record
+
+The shorts are the route script's own doing: it put back each old via foot that
+stood out of its pin on the net that had owned the via in A0, and where the ECO
+took a spare's input off its tie net, that foot now sits on a pin of another net.
+The script now gives such a foot to the pin's current net (``pin_owner``), which
+also keeps the M1 layer as A0 drew it; that change ran only in a session without
+the router, not through a route. The port buffer item comes from gating the valid
+ahead of its port buffer; gating just after it is the next mapping. The setup miss
+needs room on the valid's paths in A0 (above).
+
+A1's hand-off views (``make handoff HANDOFF_DESIGN=fre_a1``) were written and every
+check passed, each after rejecting its broken copy: the Liberty models have 173
+inputs with setup (A0: 172), ``desc_flags[0]`` among them, and agree with the block
+within 0.05 ps at each corner; the hand-off SDC times ``func`` at SS to -11.78 ps of
+setup, as the database does.
