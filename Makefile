@@ -124,14 +124,12 @@ $(BUILD)/eco/fre_eco.odb: $(BUILD)/eco/inputs.sha
 	@grep -E '^(before|after|round [0-9]+: [0-9])' $(@D)/eco.txt
 	$(call run,STAGE_DIR=$(@D) INPUT=$(BUILD)/route/fre_route.odb SWAPS=$(@D)/eco_swaps.txt $(OPENROAD) flow/eco_apply.tcl,eco_apply)
 
-# final database, netlist, DEF and SPEF
-# The post-route slew repair (make repair, mk/eco_repair.mk) is not in this chain: its route did not
-# converge in run p8.
-$(BUILD)/final/inputs.sha: $(BUILD)/eco/fre_eco.odb FORCE
+# final database, netlist, DEF and SPEF, from the post-route slew repair (mk/eco_repair.mk)
+$(BUILD)/final/inputs.sha: $(BUILD)/repair/fre_repair.odb FORCE
 	$(call stamp,$< flow/load.tcl flow/final.tcl,$(FINAL_VARS))
 
 $(BUILD)/final/fre_final.odb: $(BUILD)/final/inputs.sha
-	$(call run,STAGE_DIR=$(@D) INPUT=$(BUILD)/eco/fre_eco.odb $(OPENROAD) flow/final.tcl,final)
+	$(call run,STAGE_DIR=$(@D) INPUT=$(BUILD)/repair/fre_repair.odb $(OPENROAD) flow/final.tcl,final)
 
 # The layer map and LEF paths of the kit's KLayout technology are written beside the DEF, since the
 # technology finds its LEFs relative to the DEF's folder.
@@ -319,7 +317,7 @@ early: $(BUILD)/place/fre_place.odb
 # Each revision gets the command's whole run, the project's own scripts and the hand-off views. Each
 # step runs even when another fails, and make fails at the end if any did. The command exits 0 when
 # every failure is listed in signoff/pending.
-OWN_CHECKS := check spares-final scan-shift-final targets xcheck idle-power formal
+OWN_CHECKS := repair check spares-final scan-shift-final targets xcheck idle-power formal
 A1_OWN_CHECKS := a1-edge a1-edge-cases layer-compare spare-map
 SIGNOFF_A1_CONFIG := signoff/fre_a1.toml
 
