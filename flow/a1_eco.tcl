@@ -358,46 +358,38 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER) $::env(ROUTE_ADJUS
 global_route -start_incremental
 
 # mirror gate
-# The flag is inverted and ANDed with the descriptor valid beside the west pins, ahead of the
-# valid's port buffer, so that every user of the valid sees the gated one and the flag's own wire
-# is short. Gating beside the valid's loads instead (x = 143 um) left the flag port driving 42 fF
-# across the die, 66 ps short of setup at SS on placement parasitics (run p8).
+# The valid is gated just after its port buffer, beside the cell that the port buffer drives, so
+# that the valid port keeps its buffer and the gate drives one short wire. The flag's inverter sits
+# beside the gate and serves as the flag's port buffer: the port drives the wire, as the valid's
+# port buffer does, and a spare INVx1 at the flag pin driving it instead was 39 ps slower on
+# placement parasitics. Gating ahead of the valid's port buffer (run p8) put the inverter and AND2
+# in series with the valid, 12.1 ps short of setup at SS, and left the valid port without a buffer.
+# Gating beside the valid's loads (x = 143 um) left the flag port driving 42 fF across the die,
+# 66 ps short on placement parasitics.
 set flag_net [[$block findBTerm desc_flags\[0\]] getNet]
 set valid_net [[$block findBTerm desc_valid] getNet]
 if {[llength [$flag_net getITerms]]} {
   error "desc_flags\[0\] is read already"
 }
-set valid_loads {}
-set pending [list $valid_net]
-while {[llength $pending]} {
-  set pending [lassign $pending net]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set outputs [cell_functions [$inst getMaster]]
-    if {[llength $outputs] == 2 && [string trim [lindex $outputs 1]] eq {$in(A)}} {
-      lappend pending [output_net $inst]
-    } else {
-      lappend valid_loads $iterm
-    }
-  }
-}
-set valid_buffered [lsort -unique [lmap iterm $valid_loads {$iterm getNet}]]
-if {![llength $valid_loads] || [llength $valid_buffered] != 1} {
-  error "the descriptor valid reaches its logic on [llength $valid_buffered] nets, expected one"
-}
-set valid_buffered [lindex $valid_buffered 0]
 set port_loads [lmap iterm [$valid_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-if {![llength $port_loads]} {
-  error "the descriptor valid pin drives no cell"
+if {[llength $port_loads] != 1} {
+  error "the descriptor valid pin drives [llength $port_loads] cells, expected its port buffer alone"
 }
-set port_place [driver_place $valid_net]
+set port_buffer [[lindex $port_loads 0] getInst]
+set outputs [cell_functions [$port_buffer getMaster]]
+if {[llength $outputs] != 2 || [string trim [lindex $outputs 1]] ne {$in(A)}} {
+  error "the descriptor valid pin drives [$port_buffer getName], which is not a buffer"
+}
+set valid_buffered [output_net $port_buffer]
+set buffered_loads [lmap iterm [$valid_buffered getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+if {![llength $buffered_loads]} {
+  error "the descriptor valid's port buffer drives no cell"
+}
+set load_place [mean [lmap iterm $buffered_loads {centre [$iterm getInst]}]]
 
-set mirror [gate inv $port_place [list $flag_net] a1_mirror_n "desc_flags\[0\] inverted"]
-set gated [gate and2 $port_place [list $valid_net $mirror] a1_valid "descriptor valid gated by the mirror flag"]
-foreach iterm $port_loads {
+set mirror [gate inv $load_place [list $flag_net] a1_mirror_n "desc_flags\[0\] inverted"]
+set gated [gate and2 $load_place [list $valid_buffered $mirror] a1_valid "descriptor valid gated by the mirror flag"]
+foreach iterm $buffered_loads {
   reconnect $iterm $gated
 }
 

@@ -157,6 +157,9 @@ puts "a1 route: [dict size $before] vias onto the pin layer before the route"
 # The router keeps the pin access that A0's route found, which covers every pin of each cell pattern,
 # the spares' open outputs too. Finding it again on a routed database left hundreds of violations that
 # the router did not clear (run p8), and this build crashes when it writes a new set back over the old.
+# The preferred access points stay where A0 put them. Moving one to a place where the via's foot
+# stays inside the pin stopped the router with DRT-1231 on other cells that share the point (run p9).
+
 # non-default rules
 # Read back from the routed database, the clock nets' non-default spacing was judged against the
 # rails and neighbours that A0's route had placed at the LEF's spacing: 524 metal spacing violations
