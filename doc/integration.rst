@@ -8,9 +8,10 @@ made and checked. The ports and everything seen at them are in the interface
 specification (``doc/interface.rst``), the floorplan and clocking in the plan
 (``doc/plan.rst``).
 
-The figures come from the final database of run p7 (A0) and the views that ``make
-handoff`` wrote from it; A1's views come from its final database of run p8 and
-passed the same checks. Neither revision is signed off (see `Open items`_).
+The figures come from the final database of run p9 (A0), which ends ``SIGNOFF
+PASS``, and the views that ``make handoff`` wrote from it. A1's views come from its
+final database of run p9 and passed the same checks (see `Open items`_ for what A1
+still misses).
 
 Outline and pins
 ----------------
@@ -54,9 +55,9 @@ those straps comes on top of it. The two shares must add up to no more than the
 chip's limit. If the chip allows 5% from a bump to any cell, for example, the top
 may lose at most 2% on the way to the M9 straps of every copy while the block keeps
 its 3%. The block draws about 211 mW in the workload's full-load window (sign-off of
-run p7, an estimate on the SRAM's typical-only view), about 1.7 W for the eight
+run p9, an estimate on the SRAM's typical-only view), about 1.7 W for the eight
 copies, and its own drop is 1.10% on ``VDD`` and 1.07% on ``VSS`` (sign-off of run
-p7).
+p9).
 
 Clocks and resets
 -----------------
@@ -117,7 +118,7 @@ The project's SDC (``constraints/fre_func.sdc`` and ``fre_shift.sdc``) finds tha
 register with a helper of the sign-off tool, so the hand-off SDC is written out by
 OpenSTA for the routed block, with the register named (``-reference_pin``), chosen
 once for the three corners on the extracted parasitics. With it the block times at
-SS to +7.09 ps of setup and +24.53 ps of hold in ``func`` (run p7), the same setup
+SS to +7.07 ps of setup and +24.57 ps of hold in ``func`` (run p9), the same setup
 as sign-off's +7.1 ps, which loads one corner at a time and so picks the register
 per corner.
 
@@ -167,7 +168,7 @@ How the views were checked
 --------------------------
 
 Each check reads its view back with a tool of its own and is first given a copy with
-one fault, which it must reject. The figures are those of the run on the p7
+one fault, which it must reject. The figures are those of the run on the p9
 database (A0).
 
 ==============  ==============================================  ==================================
@@ -181,7 +182,7 @@ abstract        fresh OpenROAD session: size equal to the       ``rec_ready`` pi
                 interface specification and the plan give,
                 20 + 20 supply straps on M9, M1 to M7 closed
 netlists        linked on the kit's LEF: 421 ports and          the netlist with fill given as
-                67,201 instances (20 SRAMs) without taps,       the logical one
+                67,202 instances (20 SRAMs) without taps,       the logical one
                 fill and decap; 423 ports, 171,049 instances
                 and every standard cell's supplies connected
                 with them
@@ -196,8 +197,8 @@ SPEF            OpenSTA with ``fre.v``: every driver with a     one loaded net r
                 not)
 SDC             OpenSTA with ``fre.v`` and the SPEF at SS:      the input delays of
                 the same ``check_setup`` report and the same    ``rec_ready`` removed
-                worst slacks as the database, ``func`` +7.09
-                and +24.53 ps, ``shift`` +181.87 and +24.53 ps
+                worst slacks as the database, ``func`` +7.07
+                and +24.57 ps, ``shift`` +181.87 and +24.57 ps
 ==============  ==============================================  ==================================
 
 The timing model was compared with the block on the final database at the same
@@ -213,9 +214,9 @@ clock. Setup and hold are what ``desc_valid`` needs at the pin against the edge 
 Corner  ``desc_valid`` setup (ps)    ``desc_valid`` hold (ps)     ``rec_valid`` clock to
         model / block                model / block                output (ps), model / block
 ======  ===========================  ===========================  ============================
-SS      -28.56 / -28.56              160.56 / 160.56              516.42 / 516.37
-TT      -39.30 / -39.30              130.91 / 130.91              374.55 / 374.51
-FF      -44.66 / -44.66              114.25 / 114.25              293.81 / 293.77
+SS      -28.62 / -28.62              160.63 / 160.63              516.44 / 516.39
+TT      -39.35 / -39.35              130.96 / 130.96              374.58 / 374.53
+FF      -44.70 / -44.70              114.29 / 114.29              293.83 / 293.79
 ======  ===========================  ===========================  ============================
 
 The check allows 1 ps. Until run p7 it compared the model at 10 fF of external load,
@@ -237,16 +238,13 @@ chip's GDS has no layout for them.
 Open items
 ----------
 
-- A0 is not signed off: one net of the filter's forwarding select reaches 335 ps
-  against the 320 ps slew limit at SS, and two salt flops see 67.7 and 64.3 ps of
-  clock slew at TT against 60 ps. Both are inside the block and change no view, but
-  a fix by post-route repair adds a buffer and moves wires, and every view must then
-  be taken again.
-- A1 (run p8) is not signed off: its mirror flag path misses setup at SS by 12 ps,
-  it has M1 shorts at the spares' inputs, and the valid meets the mirror gate with
-  no port buffer between. Its views will be taken again once those are fixed. Its
-  timing models have arcs on ``desc_flags[0]`` (173 inputs with setup, against
-  A0's 172).
+- A1 is not signed off: it passes the whole sign-off run, but 33 new V1 vias at
+  spare and changed pins have M1 feet that stand a few nm out of their pins
+  (0.0061 um2 in all), so A1 changes M1, which a metal-only stepping from V1 up
+  must not. Its timing models have arcs on ``desc_flags[0]`` (173 inputs with setup
+  and 155 with hold, against A0's 172 and 154), and the setup that ``desc_valid``
+  needs at SS rises from -28.6 ps to +2.0 ps, because the valid now passes the
+  mirror gate.
 - DRC reads a sample of the die's windows, and ASAP7 has no LVS deck, so the metal
   is traced to the cell pins instead.
 - The spare-cell map of each revision is written by ``make spare-map``

@@ -319,6 +319,8 @@ repair buffers              3,488       slew, capacitance and setup repair up to
 total                       67,181      run p7
 ==========================  ==========  ==================================================
 
+The post-route repair of run p9 added one buffer, so the final database holds 67,182.
+
 The corrected planned size of the block is therefore 67,500 placed cells: run p7's
 count rounded up to the next 500, which leaves 319 cells for the repairs after
 routing. The requirements' estimate of about 48,000 placed cells stands beside it

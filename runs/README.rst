@@ -99,3 +99,13 @@ rest on its typical-only Liberty view and are estimates.
      - 67,181 (no cell added)
      - 11,033 cells
      - `p8_repair_and_a1.rst`
+   * - p9
+     - post-route repair in the chain (A0 signed off); A1 ECO, route, GDS and both whole sign-off runs
+     - +7.1 (A0 and A1, sign-off)
+     - 0
+     - +8.1 (A0, FF)
+     - 0
+     - 0 (both routers)
+     - 67,182
+     - 11,033 cells
+     - `p9_repair_chain_and_a1.rst`, ``img/p9_final.png``

@@ -19,3 +19,23 @@ fre,setup_slack_ns,0.007069
 fre,synth_cells,57931
 fre,timed_endpoints,56432
 fre,wire_length_um,539030
+fre_a1,bench_cycles,25103
+fre_a1,bench_descriptors_per_cycle,1
+fre_a1,bench_idle_end_ns,22297.9
+fre_a1,bench_idle_start_ns,20519.9
+fre_a1,bench_load_end_ns,18337
+fre_a1,bench_load_start_ns,7669.85
+fre_a1,bench_workload_epochs,4
+fre_a1,cell_area_um2,11033.2
+fre_a1,core_area_um2,30300.3
+fre_a1,die_area_um2,31853
+fre_a1,excepted_endpoints,552
+fre_a1,exceptions,18
+fre_a1,hold_slack_ns,0.008328
+fre_a1,max_delays_ns,0.8889
+fre_a1,period_ns,0.8889
+fre_a1,power_mw,211.008
+fre_a1,setup_slack_ns,0.007069
+fre_a1,synth_cells,57961
+fre_a1,timed_endpoints,56434
+fre_a1,wire_length_um,539459
