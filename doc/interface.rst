@@ -184,6 +184,12 @@ The default limit of 384 passes is never reached by a valid table, because each
 pass that makes progress clears at least one of the 384 cells. It only bounds a
 peel of corrupted data.
 
+The peel waits only for the updates of the closed set that are still in the
+encoder pipeline, so descriptors of the new epoch never hold it back, even at full
+rate. When cell 0 of sub-table 0 is pure and ``rec_ready`` is high, its record is
+presented no later than the 13th ``core_clk`` edge after the edge that samples the
+pulse.
+
 Records
 -------
 

@@ -1,6 +1,8 @@
 // Clocks and reset pins of the proofs, held to the interface's rules
 module formal_clocks #(
-  parameter integer RING_PHASE = 2
+  parameter integer RING_PHASE = 2,
+  parameter integer CORE_RESET_EDGES = 32,
+  parameter integer CORE_RESET_RING_EDGES = 6
 ) (
   input  wire ring_clk,
   input  wire core_rst_n,
@@ -73,7 +75,7 @@ module formal_clocks #(
   end
 
   always @* begin
-    if (core_rst_n && !core_pin_last) assume (core_low_core >= 6'd32 && core_low_ring >= 3'd6);
+    if (core_rst_n && !core_pin_last) assume (core_low_core >= CORE_RESET_EDGES && core_low_ring >= CORE_RESET_RING_EDGES);
     if (ring_rst_n && !ring_pin_last) assume (ring_low_ring >= 3'd5);
   end
 

@@ -181,10 +181,14 @@ module fre_tb;
   int          pending_leftovers = 0;
   int          last_passes = 0;
   longint      peel_start_cycle = 0;
+  longint      peel_first_record = -1;
   longint      longest_peel = 0;
   int          peels_done = 0;
   int          salt_drops = 0;
   record_t     expected_records [$];
+
+  // Edges after an accepted pulse by which a pure record of cell 0 of sub-table 0 is presented
+  localparam int PEEL_FIRST_LATEST = 13;
 
   // Per-cycle history of the model, for reads whose value was fetched at some unknown cycle
   localparam int HISTORY = 16384;
@@ -327,6 +331,7 @@ module fre_tb;
     last_passes = model.peel_passes;
     busy = 1'b1;
     peel_start_cycle = core_cycle;
+    peel_first_record = -1;
   endfunction
 
   int records_by_type [4];
@@ -457,6 +462,9 @@ module fre_tb;
             fail({"record presented with none expected: ", describe_record(now_data)});
           end
           last_presented = now_data;
+          if (busy && peel_first_record < 0) begin
+            peel_first_record = core_cycle;
+          end
         end else if (now_valid !== 1'b0) begin
           fail("rec_valid is unknown");
         end else if (now_data !== last_presented) begin
@@ -1796,6 +1804,30 @@ module fre_tb;
       end
       check_registers();
 
+      // peel start under full-rate traffic of the new epoch, in each set
+      for (int set = 0; set < 2; set++) begin
+        key_t lone;
+        if (int'(epoch_number[0]) != set) begin
+          close_epoch();
+        end
+        lone = planned_key(0, $urandom_range(127), $urandom_range(127));
+        push_idle(8);
+        push_descriptor(lone, packet_length(), 4'd0, 1'b1);
+        push_epoch(0, 200, 300, 1'b0);
+        drain();
+        if (model.records.size() == 0 || model.records[0][103:0] != lone || model.records[0][172:171] != RECORD_PURE ||
+            model.records[0][189:181] != 9'd0) begin
+          bench_error("peel start case does not begin with its flow pure in cell 0 of sub-table 0");
+        end
+        if (peel_first_record < 0 || peel_first_record - peel_start_cycle > PEEL_FIRST_LATEST) begin
+          fail($sformatf("peel of set %0d under full-rate traffic presented its first record %0d edges after the pulse",
+                         set, (peel_first_record < 0) ? core_cycle - peel_start_cycle : peel_first_record - peel_start_cycle));
+        end
+        wait_peel();
+        close_epoch();
+      end
+      check_registers();
+
       // chain of more than eight passes (S4)
       for (int run = 0; run < 7; run++) begin
         int link [25];
@@ -1928,6 +1960,7 @@ module fre_tb;
     static task automatic test_ring();
       logic [31:0] value;
       logic [15:0] addrs [$];
+      logic [8:0]  limits [3] = '{9'h1FF, 9'h155, 9'h0AA};
       int          id;
       int          id2;
       longint      start;
@@ -1957,6 +1990,25 @@ module fre_tb;
       reg_write(16'h7777, 32'hFFFF_FFFF);
       reg_write(ADDR_STATUS, 32'hFFFF_FFF7);
       check_registers();
+
+      // unused words of the salt page, with the encoder enabled
+      addrs = '{ADDR_SALT + 16'(SALT_WORDS), 16'h01C0, 16'h01FF};
+      foreach (addrs[a]) begin
+        reg_write(addrs[a], 32'hFFFF_FFFF);
+        reg_check(ADDR_STATUS);
+      end
+
+      // each write leaves the other registers as they are
+      foreach (limits[n]) begin
+        reg_write(ADDR_PASS_LIMIT, {23'h7F_FFFF, limits[n]});
+        reg_write(ADDR_CONTROL, 32'd1);
+        reg_check(ADDR_PASS_LIMIT);
+        reg_write(ADDR_STATUS, 32'h8);
+        reg_write(16'h0199, 32'd0);
+        reg_check(ADDR_PASS_LIMIT);
+        reg_check(ADDR_CONTROL);
+      end
+      reg_write(ADDR_PASS_LIMIT, 32'(PASS_LIMIT_RESET));
 
       // reads in one lap
       addrs = '{ADDR_DESC_COUNT, ADDR_NEW_FLOW_COUNT, ADDR_STATUS, ADDR_PASS_LIMIT, ADDR_RECORD_COUNT, ADDR_CONTROL};
@@ -2821,13 +2873,15 @@ module fre_tb;
         end
       end
 
-      // core reset after a write's ACK (S3)
+      // core reset after a write's ACK (S3). The holding register stays empty after the reset until
+      // a read fetches, so even the address of that write is NACKed on its first read.
       for (int k = 0; k < 14; k++) begin
         reg_write(k % 2 ? ADDR_PASS_LIMIT : ADDR_CONTROL, k % 2 ? 32'(256 + k) : 32'd1);
         ring_gap(k);
         wait_cycles($urandom_range(0, 5));
         core_reset_minimum(k % 4 < 2, 1'b0);
-        reg_read(ADDR_PASS_LIMIT, value, 1'b0);
+        ring_gap(40);
+        reg_read(ADDR_PASS_LIMIT, value);
         reg_check(ADDR_CONTROL);
         ring_gap(100);
         reg_check(ADDR_PASS_LIMIT);
@@ -2898,7 +2952,8 @@ module fre_tb;
         ring_reset_minimum();
         limit_unsure = 1'b1;
         limit_alternative = old_limit;
-        reg_read(ADDR_PASS_LIMIT, value, 1'b0);
+        ring_gap(40);
+        reg_read(ADDR_PASS_LIMIT, value);
         reg_write(ADDR_PASS_LIMIT, 32'(300 + k));
         reg_check(ADDR_PASS_LIMIT);
         ring_gap(150);
