@@ -152,9 +152,10 @@ $(BUILD)/final/fre_final.png: $(BUILD)/final/fre_final.odb flow/images.tcl
 	@test -s $@
 
 # the small picture that the README and the run records show (copied to runs/img/)
-picture: $(BUILD)/final/fre_final.odb flow/images.tcl
+picture: flow/images.tcl
+	$(call picture_database,$(PICTURE_DB))
 	@mkdir -p $(BUILD)/final/small
-	QT_QPA_PLATFORM=offscreen STAGE_DIR=$(BUILD)/final/small INPUT=$< IMAGE_STAGE=final IMAGE_WIDTH=700 \
+	QT_QPA_PLATFORM=offscreen STAGE_DIR=$(BUILD)/final/small INPUT=$(PICTURE_DB) IMAGE_STAGE=final IMAGE_WIDTH=700 \
 	  openroad -no_init -no_splash -gui -exit flow/images.tcl > $(BUILD)/final/small/images.log 2>&1
 
 $(BUILD)/place/fre_place.png: $(BUILD)/place/fre_place.odb flow/images.tcl
@@ -342,5 +343,5 @@ ci: model-test check spares early function formal
 clean:
 	rm -rf $(BUILD)
 
-# A1 stepping, its bench, and the hand-off views of each revision
-include mk/a1.mk mk/a1_bench.mk mk/a1_eco.mk mk/handoff.mk mk/formal.mk mk/eco_repair.mk
+# A1 stepping, its bench, the hand-off views of each revision, and the pictures
+include mk/a1.mk mk/a1_bench.mk mk/a1_eco.mk mk/handoff.mk mk/formal.mk mk/eco_repair.mk mk/pictures.mk
