@@ -212,7 +212,7 @@ gate, gate by gate. Most neighbours on a chain then share a leaf. Stitched by
 location instead, neighbours sat on different gated branches, where the on-chip
 variation of some 170 ps of clock on each side ate the shift path's hold margin,
 and hold repair added 5,959 buffers to shift paths (run p4). Now it adds 647 buffers in
-all (run p7). Spare flops join the chains. A synchroniser's first
+all at the clock tree and 96 more after global route, 743 in the final database (run p7). Spare flops join the chains. A synchroniser's first
 stage never drives a scan output. The clock gates open in shift because their test
 enable is ``scan_en``. The shift mode runs both clocks at 100 MHz, and its
 constraints give every port 3 ns.
@@ -451,9 +451,22 @@ laid out for a reach of 18 um, which leaves 2 um for legalisation. A cluster hol
 three units of one scan flop, NAND2, NOR2, AND2, OR2, XOR2, AO22 and two inverters,
 with one tie-high and one tie-low cell. The flops hang on the free ``core_clk``
 trunk, join the chains and have their data input tied low. The gates are marked
-dont_touch, so no repair step takes them. In run p4 there are 95 clusters of 2,755
-cells, 3.0% of the standard-cell area, and the worst point of the core is 17.5 um
-from a cluster. ``flow/spare_map.py`` measures both on a database. A1 is a metal-only script on
-the routed A0 database. It gates the counted valid with ``~desc_flags[0]`` ahead of
-the I0 valid register and adds a sticky status bit that is set when a peel ends with
-leftovers and cleared by writing one.
+dont_touch, so no repair step takes them. ``flow/spare_map.py`` measures the area
+and the reach on a database. On the final databases of run p9:
+
+==============================  ====================  ====================
+Figure                          A0 (run p9)           A1 (run p9)
+==============================  ====================  ====================
+spare cells                     2,755 in 95 clusters  2,755 in 95 clusters
+share of the cell area          2.94%                 2.94%
+worst point to a cluster        17.49 um (``c61``)    17.49 um (``c61``)
+spare gates and flops used      none                  21 gates, 1 flop
+==============================  ====================  ====================
+
+The share is 324.1 of 11,033.2 um2 in 67,182 cells, taps, fill and decap excepted,
+and the worst point of the core lies at (137.87, 73.94) um. A1 adds and moves no
+cell, so its figures count the spares that it uses.
+
+A1 is a metal-only script on the routed A0 database. It gates the counted valid
+with ``~desc_flags[0]`` ahead of the I0 valid register and adds a sticky status bit
+that is set when a peel ends with leftovers and cleared by writing one.

@@ -88,7 +88,7 @@ rest on its typical-only Liberty view and are estimates.
      - 0 (router)
      - 67,181
      - 11,033 cells
-     - this table; drop maps ``img/p5_drop_vdd.png`` (flow estimate) and ``img/p7_drop_vdd.png`` (sign-off)
+     - `p7_grid_chains_hold.rst`, drop maps ``img/p5_drop_vdd.png`` (flow estimate) and ``img/p7_drop_vdd.png`` (sign-off)
    * - p8
      - post-route repair of A0 (route stopped); A1 ECO, route, GDS and a whole sign-off run
      - -12.1 (A1, sign-off)
