@@ -188,7 +188,8 @@ The peel waits only for the updates of the closed set that are still in the
 encoder pipeline, so descriptors of the new epoch never hold it back, even at full
 rate. When cell 0 of sub-table 0 is pure and ``rec_ready`` is high, its record is
 presented no later than the 13th ``core_clk`` edge after the edge that samples the
-pulse.
+pulse. If no descriptor is sampled in the cycle of the pulse or in the 16 cycles before
+it, that record is presented on the 8th edge.
 
 Records
 -------

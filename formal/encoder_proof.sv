@@ -1,12 +1,13 @@
-// fre_top with its encoder front end, and the two facts that make two sign-off mutants equal to it
+// fre_top with its encoder front end, and the facts that make three sign-off mutants equal to it
 //
 // The salt, peel, export and ring units are boxed, so their outputs are free. The first fact is
 // that the filter pipeline never holds a descriptor that the merge pipelines do not also hold, so
 // encoder_active is the same without filter_active. The second is that a copy of the I0 valid
 // register without its reset, as the mutant has it, differs from the real one only in cycles in
-// which the core reset is still asserted.
+// which the core reset is still asserted. The third is the same for the I1 valid of merge unit 2.
 module encoder_proof #(
-  parameter bit DROP_MERGE = 1'b0
+  parameter bit DROP_MERGE = 1'b0,
+  parameter bit INGRESS_COPY = 1'b1
 ) (
   input logic         ring_clk,
   input logic         core_rst_n,
@@ -86,12 +87,25 @@ module encoder_proof #(
 
   always_comb begin
     if (first_step) assume (valid_copy_q == u_top.i0_valid);
-    assert (u_top.core_rst || valid_copy_q == u_top.i0_valid);
+    if (INGRESS_COPY) assert (u_top.core_rst || valid_copy_q == u_top.i0_valid);
+  end
+
+  // I1 valid of merge unit 2 without its reset, on its own gated clock
+  logic merge_copy_q;
+
+  always_ff @(posedge u_top.u_merge2.clk_encode) begin
+    merge_copy_q <= u_top.u_merge2.i0_valid;
+  end
+
+  always_comb begin
+    if (first_step) assume (merge_copy_q == u_top.u_merge2.i1_valid_q);
+    assert (u_top.core_rst || merge_copy_q == u_top.u_merge2.i1_valid_q);
   end
 
   always_comb begin
     cover (powered_q && u_top.u_filter.new_valid && u_top.i0_valid);
     cover (powered_q && u_top.core_rst && valid_copy_q != u_top.i0_valid);
+    cover (powered_q && u_top.core_rst && merge_copy_q != u_top.u_merge2.i1_valid_q);
   end
 
 endmodule

@@ -1,9 +1,16 @@
 // fre_top with its reset synchronisers, ring node and handshake, and the access rules asserted
 //
 // The encoder, peel, export, salt and register units are boxed, so their outputs are free. Only
-// the ring path is modelled, and every access strobe that fre_cdc gives fre_regs is checked.
-module handshake_proof (
+// the ring path is modelled, and every access strobe that fre_cdc gives fre_regs is checked. Copies
+// of the transfer registers that also load at extra ring edges, as three sign-off mutants do, must
+// equal the real ones whenever the core issues an access.
+module handshake_proof #(
+  parameter bit TRANSFER_COPIES = 1'b1,
+  parameter bit DATA_ANY_EDGE = 1'b0
+) (
   input logic         ring_clk,
+  input logic         address_extra_load,
+  input logic         reset_extra_load,
   input logic         core_rst_n,
   input logic         ring_rst_n,
   input logic [32:0]  ring_in,
@@ -77,15 +84,54 @@ module handshake_proof (
     .access_data    (u_top.access_data)
   );
 
-  // Accesses after the power-up reset can be reached, and so can one of a transfer started after a
-  // ring reset that cut the previous transfer short.
+  // out of the power-up reset
   logic powered_q = 1'b0;
-  logic interrupted_q = 1'b0;
-  logic restarted_q = 1'b0;
 
   always_ff @(posedge core_clk) begin
     if (!u_top.core_rst) powered_q <= 1'b1;
   end
+
+  // Transfer registers with extra loads. The address copy may load at any ring edge. The write flag
+  // and data copies may also load when the start term without its reset gates is high, which is
+  // where the mutants that drop those gates load. DATA_ANY_EDGE lets the data copy load at any ring
+  // edge, which must fail. The start state of issue_q is free, so the copies are checked only after
+  // the power-up reset. The fast ring case leaves them out, so that it fails on the access rules.
+  logic        write_copy_q;
+  logic [15:0] address_copy_q;
+  logic [31:0] data_copy_q;
+  logic        ungated_start;
+
+  assign ungated_start = u_top.u_ring.write_data_q || u_top.u_ring.start_fetch;
+
+  always_ff @(posedge ring_clk) begin
+    if (u_top.transfer_start || (reset_extra_load && ungated_start)) begin
+      write_copy_q <= u_top.transfer_write;
+    end
+    if (u_top.transfer_start || address_extra_load) begin
+      address_copy_q <= u_top.transfer_address;
+    end
+    if (u_top.transfer_start || (reset_extra_load && (ungated_start || DATA_ANY_EDGE))) begin
+      data_copy_q <= u_top.transfer_data;
+    end
+  end
+
+  always_comb begin
+    if (first_step) begin
+      assume (write_copy_q == u_top.u_cdc.write_q);
+      assume (address_copy_q == u_top.u_cdc.address_q);
+      assume (data_copy_q == u_top.u_cdc.data_q);
+    end
+    if (TRANSFER_COPIES && powered_q && u_top.u_cdc.issue_q) begin
+      assert (write_copy_q == u_top.u_cdc.write_q);
+      assert (address_copy_q == u_top.u_cdc.address_q);
+      assert (data_copy_q == u_top.u_cdc.data_q);
+    end
+  end
+
+  // Accesses after the power-up reset can be reached, and so can one of a transfer started after a
+  // ring reset that cut the previous transfer short.
+  logic interrupted_q = 1'b0;
+  logic restarted_q = 1'b0;
 
   always_ff @(posedge ring_clk) begin
     if (powered_q && u_top.ring_rst && !u_top.transfer_idle) interrupted_q <= 1'b1;

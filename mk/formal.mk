@@ -1,5 +1,5 @@
-# Equivalence proofs of the salt data mutant of fre_regs and of two encoder mutants, and the cases that
-# they must reject
+# Equivalence proofs of the salt data mutant of fre_regs, of two encoder mutants and of the transfer
+# register mutants, and the cases that they must reject
 
 FORMAL_DIR ?= build/formal
 FORMAL_SBY := sby -f -j 4
@@ -44,18 +44,23 @@ formal-cases: $(FORMAL_DIR)/salt_data_late/fre_regs_mutant.sv
 	@grep -q 'counterexample trace:' $(FORMAL_DIR)/fast_ring.log \
 	  || { echo "formal: no counterexample for the fast ring clock"; exit 1; }
 	@echo "formal rejects a ring clock as fast as the core clock: $$(grep -m1 'failed assertion' $(FORMAL_DIR)/fast_ring.log | sed 's/.*summary: *//')"
-	@$(FORMAL_SBY) --prefix $(FORMAL_DIR)/encoder formal/encoder.sby drop_merge short_reset > $(FORMAL_DIR)/encoder_cases.log 2>&1 \
+	@$(FORMAL_SBY) --prefix $(FORMAL_DIR)/handshake formal/handshake.sby data_any_edge > $(FORMAL_DIR)/data_any_edge.log 2>&1 \
+	  || { grep -E 'summary|DONE|ERROR' $(FORMAL_DIR)/data_any_edge.log; echo "formal: the transfer data loaded at any ring edge was not rejected"; exit 1; }
+	@grep -q 'counterexample trace:' $(FORMAL_DIR)/data_any_edge.log \
+	  || { echo "formal: no counterexample for the transfer data loaded at any ring edge"; exit 1; }
+	@echo "formal rejects the transfer data loaded at any ring edge: $$(grep -m1 'failed assertion' $(FORMAL_DIR)/data_any_edge.log | sed 's/.*summary: *//')"
+	@$(FORMAL_SBY) --prefix $(FORMAL_DIR)/encoder formal/encoder.sby drop_merge short_reset short_reset_merge > $(FORMAL_DIR)/encoder_cases.log 2>&1 \
 	  || { grep -E 'summary|DONE|ERROR' $(FORMAL_DIR)/encoder_cases.log; echo "formal: an encoder case was not rejected"; exit 1; }
-	@[ "$$(grep -c 'summary: *counterexample trace:' $(FORMAL_DIR)/encoder_cases.log)" -eq 2 ] \
+	@[ "$$(grep -c 'summary: *counterexample trace:' $(FORMAL_DIR)/encoder_cases.log)" -eq 3 ] \
 	  || { echo "formal: no counterexample for each encoder case"; exit 1; }
-	@echo "formal rejects encoder_active without the merge units and a one-edge core reset: $$(grep 'failed assertion' $(FORMAL_DIR)/encoder_cases.log | sed 's/.*summary: *//' | tr '\n' ' ')"
+	@echo "formal rejects encoder_active without the merge units and a one-edge core reset for either valid copy: $$(grep 'failed assertion' $(FORMAL_DIR)/encoder_cases.log | sed 's/.*summary: *//' | tr '\n' ' ')"
 
-# The I0 valid of the cycle does not reach the next state while the core reset is high, and does
-# while it is low. The script fails unless both hold.
+# The I0 valid and the I1 valid of merge unit 2 do not reach the next state while the core reset is
+# high, and each does while it is low. The script fails unless all three hold.
 formal-valid-reset:
 	@mkdir -p $(FORMAL_DIR)
 	@yosys -q -l $(FORMAL_DIR)/valid_reset.log formal/valid_reset.ys > /dev/null 2>&1 \
-	  || { grep -E 'SAT proof|ERROR' $(FORMAL_DIR)/valid_reset.log; echo "formal: the I0 valid reset proof failed"; exit 1; }
-	@[ "$$(grep -c 'no model found: SUCCESS' $(FORMAL_DIR)/valid_reset.log)" -eq 1 ] && grep -q 'model found: FAIL' $(FORMAL_DIR)/valid_reset.log \
-	  || { echo "formal: the I0 valid reset proof did not both pass under reset and fail without it"; exit 1; }
-	@echo "formal: I0 valid reaches no next state under the core reset, and does without it"
+	  || { grep -E 'SAT proof|ERROR' $(FORMAL_DIR)/valid_reset.log; echo "formal: the valid reset proof failed"; exit 1; }
+	@[ "$$(grep -c 'no model found: SUCCESS' $(FORMAL_DIR)/valid_reset.log)" -eq 1 ] && [ "$$(grep -c 'model found: FAIL' $(FORMAL_DIR)/valid_reset.log)" -eq 2 ] \
+	  || { echo "formal: the valid reset proof did not both pass under reset and fail without it"; exit 1; }
+	@echo "formal: the I0 and merge unit 2 I1 valids reach no next state under the core reset, and each does without it"

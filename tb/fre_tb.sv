@@ -189,6 +189,7 @@ module fre_tb;
 
   // Edges after an accepted pulse by which a pure record of cell 0 of sub-table 0 is presented
   localparam int PEEL_FIRST_LATEST = 13;
+  localparam int PEEL_FIRST_EMPTY = 8;
 
   // Per-cycle history of the model, for reads whose value was fetched at some unknown cycle
   localparam int HISTORY = 16384;
@@ -1911,6 +1912,26 @@ module fre_tb;
       push_epoch(100, 60, 300, 1'b1);
       drain();
       wait_peel();
+      check_registers();
+
+      // peel start with the encoder pipeline empty
+      begin
+        key_t lone;
+        lone = planned_key(0, $urandom_range(127), $urandom_range(127));
+        push_descriptor(lone, packet_length());
+        push_idle(16);
+        push_pulse();
+        drain();
+        wait_peel();
+        if (model.records.size() == 0 || model.records[0][103:0] != lone || model.records[0][172:171] != RECORD_PURE ||
+            model.records[0][189:181] != 9'd0) begin
+          bench_error("empty pipeline peel case does not begin with its flow pure in cell 0 of sub-table 0");
+        end
+        if (peel_first_record - peel_start_cycle != PEEL_FIRST_EMPTY) begin
+          fail($sformatf("peel with the encoder pipeline empty presented its first record %0d edges after the pulse, not %0d",
+                         peel_first_record - peel_start_cycle, PEEL_FIRST_EMPTY));
+        end
+      end
       check_registers();
     endtask
 
