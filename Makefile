@@ -231,16 +231,25 @@ xcheck-cases: $(BUILD)/xcheck/fre_xcheck.vvp
 # idle standard-cell power against full load, and the check seen to fail with the root gates held open
 IDLE_POWER_DB ?= $(BUILD)/final/fre_final.odb
 IDLE_POWER_SPEF ?= $(BUILD)/final/fre_final.spef
+POWER_DIR ?= $(BUILD)/power
+POWER_BENCH_DIR ?= $(BUILD)/power_bench
+POWER_DESIGN ?= design.json
+POWER_TB ?= tb/fre_power_tb.sv
+power_activity = python3 flow/idle_power.py --design $(POWER_DESIGN) --power-bench $(POWER_TB) --bench-dir $(POWER_BENCH_DIR)
 IDLE_LIMIT_PCT := 15
 TT_LIBS := $(foreach vt,$(VT_LIST),$(call corner_libs,$(vt),TT))
 idle_power = STAGE_DIR=$(1) INPUT=$(IDLE_POWER_DB) SPEF=$(IDLE_POWER_SPEF) TT_LIBS="$(TT_LIBS)" \
   IDLE_LIMIT_PCT=$(IDLE_LIMIT_PCT) LOAD_ACTIVITY=$(1)/load.activity IDLE_ACTIVITY=$(1)/idle.activity \
   $(OPENROAD) flow/idle_power.tcl > $(1)/idle_power.log 2>&1
 
+define idle_power_check
+	$(power_activity) --out $(POWER_DIR)
+	@$(call idle_power,$(POWER_DIR)) || { grep -v STA-1212 $(POWER_DIR)/idle_power.log | tail -30; exit 1; }
+	@grep -E '^(clocks|parasitics|register|gate|macro|port|load|idle|not in|PASS)' $(POWER_DIR)/idle_power.log
+endef
+
 idle-power: $(IDLE_POWER_DB) idle-power-case
-	python3 flow/idle_power.py --out $(BUILD)/power --bench-dir $(BUILD)/power_bench
-	@$(call idle_power,$(BUILD)/power) || { grep -v STA-1212 $(BUILD)/power/idle_power.log | tail -30; exit 1; }
-	@grep -E '^(clocks|parasitics|register|gate|macro|port|load|idle|not in|PASS)' $(BUILD)/power/idle_power.log
+	$(idle_power_check)
 
 # hold buffers by the class of path that they serve, on the clock tree's database
 hold-classes: $(BUILD)/cts/fre_cts.odb
@@ -253,7 +262,7 @@ hold-classes: $(BUILD)/cts/fre_cts.odb
 IR_ESTIMATE_DB ?= $(BUILD)/cts/fre_cts.odb
 SRAM_MW := $(shell python3 -c "import tomllib; print(tomllib.load(open('signoff/fre.limits.toml','rb'))['power']['macro_mw']['$(SRAM)'])")
 ir-estimate: $(IR_ESTIMATE_DB)
-	python3 flow/idle_power.py --out $(BUILD)/ir_estimate --bench-dir $(BUILD)/power_bench
+	$(power_activity) --out $(BUILD)/ir_estimate
 	@STAGE_DIR=$(BUILD)/ir_estimate INPUT=$(IR_ESTIMATE_DB) TT_LIBS="$(TT_LIBS)" IDLE_LIMIT_PCT=$(IDLE_LIMIT_PCT) \
 	  LOAD_ACTIVITY=$(BUILD)/ir_estimate/load.activity IDLE_ACTIVITY=$(BUILD)/ir_estimate/idle.activity \
 	  INSTANCE_POWER=$(BUILD)/ir_estimate/instance_power.tsv $(OPENROAD) flow/idle_power.tcl \
@@ -265,13 +274,12 @@ ir-estimate: $(IR_ESTIMATE_DB)
 	@cat $(BUILD)/ir_estimate/ir_estimate.txt
 
 idle-power-case: $(IDLE_POWER_DB)
-	python3 flow/idle_power.py --out $(BUILD)/power_case --bench-dir $(BUILD)/power_bench \
-	  --idle-plusargs tests/cases/idle_power_gates_open.plusargs
-	@if $(call idle_power,$(BUILD)/power_case); then \
+	$(power_activity) --out $(POWER_DIR)_case --idle-plusargs tests/cases/idle_power_gates_open.plusargs
+	@if $(call idle_power,$(POWER_DIR)_case); then \
 	  echo "idle_power.tcl passed a case with the root clock gates held open"; exit 1; fi
-	@grep -q '^FAIL gated clocks toggle in idle' $(BUILD)/power_case/idle_power.log || \
-	  { grep -v STA-1212 $(BUILD)/power_case/idle_power.log | tail -30; exit 1; }
-	@grep -E '^(idle [0-9]|FAIL)' $(BUILD)/power_case/idle_power.log
+	@grep -q '^FAIL gated clocks toggle in idle' $(POWER_DIR)_case/idle_power.log || \
+	  { grep -v STA-1212 $(POWER_DIR)_case/idle_power.log | tail -30; exit 1; }
+	@grep -E '^(idle [0-9]|FAIL)' $(POWER_DIR)_case/idle_power.log
 	@echo "idle_power.tcl rejects tests/cases/idle_power_gates_open.plusargs"
 
 # spare cells: area and reach on the placed design, and the check seen to fail without one cluster
@@ -319,7 +327,7 @@ early: $(BUILD)/place/fre_place.odb
 # step runs even when another fails, and make fails at the end if any did. The command exits 0 when
 # every failure is listed in signoff/pending.
 OWN_CHECKS := repair check spares-final scan-shift-final targets xcheck idle-power formal
-A1_OWN_CHECKS := a1-edge a1-edge-cases layer-compare spare-map
+A1_OWN_CHECKS := a1-edge a1-edge-cases layer-compare spare-map a1-idle-power a1-scan-shift
 SIGNOFF_A1_CONFIG := signoff/fre_a1.toml
 
 signoff: final a1-final a1-synth a1-sources

@@ -529,8 +529,9 @@ close $report
 
 # The changed nets lose their wires and get new guides, and are routed from the cells' pins in the
 # next step. Their old vias onto pins are listed first, because the route must leave the pin layer
-# as it was.
+# as it was, and so are their vias from M5 to M6, each of which the kit's deck flags.
 set pin_layer [[[$tech findLayer $::env(MIN_ROUTING_LAYER)] getLowerLayer] getLowerLayer]
+set upper_layer [$tech findLayer M5]
 set decoder [odb::dbWireDecoder]
 set list [open $out/a1_changed_nets.txt w]
 set vias [open $out/a1_pin_vias.txt w]
@@ -544,7 +545,7 @@ foreach name [lsort [dict keys $changed]] {
         set point [$decoder getPoint]
       } elseif {$code == $::odb::dbWireDecoder_POINT_EXT} {
         set point [lrange [$decoder getPoint_ext] 0 1]
-      } elseif {$code == $::odb::dbWireDecoder_TECH_VIA && [[$decoder getTechVia] getBottomLayer] eq $pin_layer} {
+      } elseif {$code == $::odb::dbWireDecoder_TECH_VIA && [[$decoder getTechVia] getBottomLayer] in [list $pin_layer $upper_layer]} {
         puts $vias [list [[$decoder getTechVia] getName] {*}$point $name]
       }
     }

@@ -117,8 +117,8 @@ proc pin_owner {x y default} {
   return $default
 }
 
-# Every via onto the pin layer in the database: {via x y} -> net name.
-proc pin_vias {} {
+# Every via whose bottom layer is the given one: {via x y} -> net name.
+proc vias_on {bottom} {
   set found [dict create]
   set decoder [odb::dbWireDecoder]
   foreach net [$::block getNets] {
@@ -133,7 +133,7 @@ proc pin_vias {} {
         set point [$decoder getPoint]
       } elseif {$code == $::odb::dbWireDecoder_POINT_EXT} {
         set point [lrange [$decoder getPoint_ext] 0 1]
-      } elseif {$code == $::odb::dbWireDecoder_TECH_VIA && [[$decoder getTechVia] getBottomLayer] eq $::pin_layer} {
+      } elseif {$code == $::odb::dbWireDecoder_TECH_VIA && [[$decoder getTechVia] getBottomLayer] eq $bottom} {
         dict set found [list [[$decoder getTechVia] getName] {*}$point] [$net getName]
       }
     }
@@ -141,12 +141,19 @@ proc pin_vias {} {
   return $found
 }
 
-# A0's vias: those of the nets that kept their wires, and those that flow/a1_eco.tcl listed before it
-# took the changed nets' wires away.
-set before [pin_vias]
+# A0's vias onto the pin layer and from M5 to M6: those of the nets that kept their wires, and
+# those that flow/a1_eco.tcl listed before it took the changed nets' wires away.
+set before [vias_on $pin_layer]
+set upper_layer [$tech findLayer M5]
+set upper_before [vias_on $upper_layer]
 set list [open $::env(PIN_VIAS) r]
 while {[gets $list line] >= 0} {
-  if {[string trim $line] ne ""} {
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  if {[[$tech findVia [lindex $line 0]] getBottomLayer] eq $upper_layer} {
+    dict set upper_before [lrange $line 0 2] [lindex $line 3]
+  } else {
     dict set before [lrange $line 0 2] [lindex $line 3]
   }
 }
@@ -188,7 +195,7 @@ close $drc
 puts "a1 route: $violations routing violations"
 
 # pin layer
-set after [pin_vias]
+set after [vias_on $pin_layer]
 set restored 0
 set moved 0
 set outside 0
@@ -233,11 +240,20 @@ dict for {key name} $after {
     incr outside
   }
 }
-close $report
 puts "a1 route: $moved old vias onto the pin layer moved or removed, $restored feet out of their pins restored as patches"
 puts "a1 route: $outside new vias with a foot out of their pin"
+
+set upper_new 0
+dict for {key name} [vias_on $upper_layer] {
+  if {![dict exists $upper_before $key]} {
+    puts $report "upper: $name [lindex $key 0] at [lrange $key 1 2] is a new via from M5 to M6"
+    incr upper_new
+  }
+}
+close $report
+puts "a1 route: $upper_new new vias from M5 to M6"
 
 if {$violations > 0} {
   error "the A1 route left $violations violations, see $out/a1_route_drc.rpt"
 }
-write_db $out/fre_a1_route.odb
+write_db $out/fre_a1_routed.odb

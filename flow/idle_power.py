@@ -10,7 +10,6 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 BENCH_TOP = "fre_power_tb"
-BENCH_FILE = "tb/fre_power_tb.sv"
 DUT_SCOPE = ("fre_power_tb", "bench", "dut")
 WINDOWS = {"load": ("load_start_ns", "load_end_ns"), "idle": ("idle_start_ns", "idle_end_ns")}
 
@@ -32,20 +31,20 @@ def run(command, log_path):
     return pathlib.Path(log_path).read_text()
 
 
-def build(design, bench_dir, threads):
+def build(design, design_file, bench_file, bench_dir, threads):
     """Builds the power bench, unless its binary is newer than every source and was built the same way."""
     bench = design["bench"]
     packages = [name for name in bench["files"] if name.endswith("_pkg.sv")]
     benches = [name for name in bench["files"] if name not in packages]
-    sources = packages + design["files"] + benches + [BENCH_FILE]
+    sources = packages + design["files"] + benches + [bench_file]
     command = ["verilator", "--binary", "--timing", "--trace-saif", "--timescale", bench["timescale"],
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
                "--x-initial", "unique", "--x-assign", "unique", "-j", str(threads),
                "--Mdir", str(bench_dir), "--top-module", BENCH_TOP, "-o", "power_bench",
-               "-Itb", "-Irtl"] + sources
+               f"-I{pathlib.Path(bench_file).parent}", f"-I{pathlib.Path(design['files'][0]).parent}"] + sources
     binary = bench_dir / "power_bench"
     recorded = bench_dir / "command.txt"
-    newest = max((ROOT / name).stat().st_mtime for name in sources + ["design.json"])
+    newest = max((ROOT / name).stat().st_mtime for name in sources + [design_file])
     if binary.exists() and binary.stat().st_mtime > newest and recorded.exists() \
             and recorded.read_text() == " ".join(command):
         return binary
@@ -89,16 +88,22 @@ def main():
     parser.add_argument("--bench-dir", help="build folder of the power bench (default: OUT/bench)")
     parser.add_argument("--idle-plusargs", help="file of extra plusargs for the idle window run")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--design", default="design.json", help="design description, from the repository root")
+    parser.add_argument("--power-bench", default="tb/fre_power_tb.sv", help="the power bench, from the repository root")
     args = parser.parse_args()
 
     out = pathlib.Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((ROOT / args.design).read_text())
     period_ns = design["clocks"][0]["period_ns"]
     clock_port = design["clocks"][0]["port"]
-    binary = build(design, pathlib.Path(args.bench_dir or out / "bench").resolve(), args.threads)
+    binary = build(design, args.design, args.power_bench, pathlib.Path(args.bench_dir or out / "bench").resolve(),
+                   args.threads)
     # The SRAMs hold their read data between reads, as in sign-off's power run.
-    base = [str(binary), "+verilator+seed+1", "+test=workload", "+sram_hold_read_data", f"+period_ns={period_ns}"]
+    workload = [entry.split() for entry in design["bench"]["plusargs"] if "+test=workload" in entry.split()]
+    if len(workload) != 1:
+        fail(f"{args.design} has {len(workload)} bench runs with +test=workload, expected 1")
+    base = [str(binary), "+verilator+seed+1"] + workload[0] + ["+sram_hold_read_data", f"+period_ns={period_ns}"]
 
     # whole run, for its verdict and window marks
     log = run(base, out / "workload.log")

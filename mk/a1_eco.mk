@@ -10,7 +10,8 @@ A1_GATE_LIMIT := 30
 A1_ECO_VARS := A1_GATE_LIMIT MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2
 export A1_GATE_LIMIT
 
-.PHONY: a1-synth a1-eco a1-final a1-signoff layer-compare layer-compare-case spare-map spare-map-a0 spare-map-a1 spare-map-case
+.PHONY: a1-synth a1-eco a1-final a1-signoff layer-compare layer-compare-case spare-map spare-map-a0 spare-map-a1 spare-map-case \
+  a1-idle-power a1-scan-shift
 
 a1-synth: $(A1_DIR)/synth/fre_synth.v
 a1-eco: $(A1_DIR)/eco/fre_a1_route.odb
@@ -25,14 +26,17 @@ $(A1_DIR)/synth/fre_synth.v: $(A1_DIR)/synth/inputs.sha
 
 # spare mapping on A0's final database, then the route of the changed nets
 $(A1_DIR)/eco/inputs.sha: $(BUILD)/final/fre_final.odb FORCE
-	$(call stamp,$< flow/load.tcl flow/a1_eco.tcl flow/a1_eco_route.tcl,$(A1_ECO_VARS))
+	$(call stamp,$< flow/load.tcl flow/a1_eco.tcl flow/a1_eco_route.tcl flow/a1_via_slide.py,$(A1_ECO_VARS))
 
 $(A1_DIR)/eco/fre_a1_route.odb: $(A1_DIR)/eco/inputs.sha
 	$(call run,STAGE_DIR=$(@D) INPUT=$(BUILD)/final/fre_final.odb $(OPENROAD) flow/a1_eco.tcl,a1_eco)
 	@head -1 $(@D)/a1_eco.txt
 	$(call run,STAGE_DIR=$(@D) INPUT=$(@D)/fre_a1_eco.odb CHANGED_NETS=$(@D)/a1_changed_nets.txt PIN_VIAS=$(@D)/a1_pin_vias.txt \
 	  $(OPENROAD) flow/a1_eco_route.tcl,a1_eco_route)
-	@grep -E '^a1 route:|Number of violations' $(@D)/a1_eco_route.log | tail -4
+	@grep -E '^a1 route:|Number of violations' $(@D)/a1_eco_route.log | tail -6
+	$(call run,INPUT=$(@D)/fre_a1_routed.odb OUTPUT=$@ OUTSIDE=$(@D)/a1_pin_layer.txt \
+	  openroad -python -exit -no_init flow/a1_via_slide.py,a1_via_slide)
+	@grep -E '^a1 via slide: [0-9]' $(@D)/a1_via_slide.log
 
 # A1's final database, netlist, DEF, SPEF and GDS, made as A0's are
 $(A1_DIR)/final/inputs.sha: $(A1_DIR)/eco/fre_a1_route.odb FORCE
@@ -87,6 +91,21 @@ spare-map-case: $(A1_DIR)/final/fre_final.odb
 	  echo "spare_map.py passed an A1 with more than $(A1_GATE_LIMIT) spare gates"; exit 1; fi
 	@grep -qx 'FAIL gates' $(A1_DIR)/check/spare_extra_gates.log || { cat $(A1_DIR)/check/spare_extra_gates.log; exit 1; }
 	@echo "spare_map.py rejects A1 with the gates of tests/cases/spare_a1_extra_gates.txt: $$(grep -A1 '^FAIL gates' $(A1_DIR)/check/spare_extra_gates.log | tail -1)"
+
+# A1's idle power against full load, with A1's RTL for the activity (the case with the root gates
+# held open is A0's, since the script is the same)
+a1-idle-power: IDLE_POWER_DB = $(A1_DIR)/final/fre_final.odb
+a1-idle-power: IDLE_POWER_SPEF = $(A1_DIR)/final/fre_final.spef
+a1-idle-power: POWER_DIR = $(A1_DIR)/power
+a1-idle-power: POWER_BENCH_DIR = $(A1_DIR)/power_bench
+a1-idle-power: POWER_DESIGN = eco/design_a1.json
+a1-idle-power: POWER_TB = $(A1_DIR)/tb/fre_power_tb.sv
+a1-idle-power: $(A1_DIR)/final/fre_final.odb $(A1_DIR)/rtl.patched $(A1_DIR)/tb.patched
+	$(idle_power_check)
+
+# scan shift through A0's chains on A1's netlist: A1's flop is a spare that A0 placed on a chain
+a1-scan-shift: $(A1_DIR)/final/fre_final.odb
+	python3 flow/scan_shift.py $(A1_DIR)/final/fre_final.v $(SCAN_MAP) --work $(A1_DIR)/scan_shift
 
 # A1's own sign-off, after its own checks (the whole of both revisions: make signoff)
 a1-signoff: a1-final a1-synth a1-sources layer-compare spare-map-a1
