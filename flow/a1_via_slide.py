@@ -85,6 +85,30 @@ def net_shapes(wire):
             else:
                 box = (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
                 shapes.append((shape.getTechLayer().getName(), box, False, None))
+
+    # The path iterator leaves out the router's patches (run p10 found an M2 patch 17 nm from a
+    # moved via), so they are read from the wire's codes.
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layer = None
+    point = None
+    while True:
+        code = decoder.next()
+        if code == odb.dbWireDecoder.END_DECODE:
+            break
+        if code == odb.dbWireDecoder.PATH:
+            layer = decoder.getLayer().getName()
+        elif code == odb.dbWireDecoder.POINT:
+            point = decoder.getPoint()
+        elif code == odb.dbWireDecoder.POINT_EXT:
+            point = decoder.getPoint_ext()[:2]
+        elif code == odb.dbWireDecoder.TECH_VIA:
+            layer = decoder.getTechVia().getTopLayer().getName()
+        elif code == odb.dbWireDecoder.RECT:
+            index = decoder.getJunctionId()
+            x1, y1, x2, y2 = [wire.getData(index + i) for i in range(4)]
+            shapes.append((layer, (point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2), False,
+                           ("patch", tuple(point), (x1, y1, x2, y2))))
     return shapes
 
 
@@ -176,7 +200,7 @@ def cut_clear(new, other):
     return math.hypot(dx, dy) >= CUT_CORNER
 
 
-def metal_clear(new, other, vertical):
+def metal_clear(new, other, vertical, strict):
     """Spacing of a new wire piece: end to end along the layer's direction, side and corner."""
     dx, dy = gap(new, other)
     along, across = (dy, dx) if vertical else (dx, dy)
@@ -186,7 +210,74 @@ def metal_clear(new, other, vertical):
         return along >= M2_END_TO_END
     if along == 0:
         return across >= M2_SPACING
+    # The kit's deck measures corners in a straight line. The router's corner rule marks a pair
+    # closer than 20 nm in both directions (run p10: an M2 patch 17 by 18 nm from a via moved to
+    # another track), which the strict form takes.
+    if strict:
+        return max(dx, dy) >= M2_CORNER
     return math.hypot(dx, dy) >= M2_CORNER
+
+
+def flip_rect(net, point, rect):
+    """Mirror one of the router's patches of a net about its point, across the via it extends."""
+    wire = net.getWire()
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    ops = []
+    current = None
+    flipped = 0
+    while True:
+        code = decoder.next()
+        if code == odb.dbWireDecoder.END_DECODE:
+            break
+        if code == odb.dbWireDecoder.PATH:
+            ops.append(("path", decoder.getLayer(), decoder.getWireType()))
+        elif code == odb.dbWireDecoder.POINT:
+            current = tuple(decoder.getPoint())
+            ops.append(("point", *current))
+        elif code == odb.dbWireDecoder.POINT_EXT:
+            current = tuple(decoder.getPoint_ext()[:2])
+            ops.append(("point_ext", *decoder.getPoint_ext()))
+        elif code == odb.dbWireDecoder.TECH_VIA:
+            ops.append(("tech_via", decoder.getTechVia()))
+        elif code == odb.dbWireDecoder.VIA:
+            ops.append(("via", decoder.getVia()))
+        elif code == odb.dbWireDecoder.RECT:
+            index = decoder.getJunctionId()
+            values = tuple(wire.getData(index + i) for i in range(4))
+            if current == point and values == rect:
+                values = (-rect[2], rect[1], -rect[0], rect[3])
+                flipped += 1
+            ops.append(("rect", *values))
+        elif code == odb.dbWireDecoder.ITERM:
+            ops.append(("iterm", decoder.getITerm()))
+        elif code == odb.dbWireDecoder.BTERM:
+            ops.append(("bterm", decoder.getBTerm()))
+        else:
+            sys.exit(f"a1_via_slide: {net.getName()} has wire opcode {code}, which this script does not copy")
+    if flipped != 1:
+        sys.exit(f"a1_via_slide: {net.getName()} has {flipped} patches {rect} at {point}, expected 1")
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    for op in ops:
+        kind = op[0]
+        if kind == "path":
+            encoder.newPath(op[1], op[2])
+        elif kind == "point":
+            encoder.addPoint(op[1], op[2])
+        elif kind == "point_ext":
+            encoder.addPoint(op[1], op[2], op[3])
+        elif kind == "tech_via":
+            encoder.addTechVia(op[1])
+        elif kind == "via":
+            encoder.addVia(op[1])
+        elif kind == "rect":
+            encoder.addRect(*op[1:])
+        elif kind == "iterm":
+            encoder.addITerm(op[1])
+        elif kind == "bterm":
+            encoder.addBTerm(op[1])
+    encoder.end()
 
 
 def main():
@@ -299,7 +390,7 @@ def main():
                         clash = f"V1 of {owner_name} at {box}"
                         break
                 elif layer == "M2" and owner_name != name:
-                    if not metal_clear(metal, box, False):
+                    if not metal_clear(metal, box, False, False):
                         clash = f"M2 of {owner_name} at {box}"
                         break
             if clash:
@@ -352,6 +443,7 @@ def main():
                     if down:
                         new_shapes.append(("V2", (xv - 9, y0 - 9, xv + 9, y0 + 9)))
                     clash = None
+                    flips = []
                     for layer, new_box in new_shapes:
                         for entry in near:
                             other_layer, box, owner_name = entry[0], entry[1], entry[2]
@@ -364,8 +456,19 @@ def main():
                             elif layer == "V2":
                                 if not cut_clear(new_box, box):
                                     clash = f"V2 of {owner_name} at {box}"
-                            elif owner_name != name and not metal_clear(new_box, box, layer == "M3"):
+                            elif owner_name != name and not metal_clear(new_box, box, layer == "M3", True):
                                 clash = f"{layer} of {owner_name} at {box}"
+                                # A minimum-area patch of another net's via landing may go to the
+                                # landing's other end, where it keeps its own spacing.
+                                if layer == "M2" and len(entry) > 4 and entry[4] and entry[4][0] == "patch":
+                                    point, rect = entry[4][1], entry[4][2]
+                                    mirrored = (2 * point[0] - box[2], box[1], 2 * point[0] - box[0], box[3])
+                                    if all(metal_clear(mirrored, other[1], False, True) for other in near
+                                           if other[0] == "M2" and other[2] != owner_name) \
+                                            and all(metal_clear(mirrored, shape, False, True)
+                                                    for kind, shape in new_shapes if kind == "M2"):
+                                        flips.append((owner_name, point, rect, box, mirrored))
+                                        clash = None
                             if clash:
                                 break
                         if clash:
@@ -373,7 +476,7 @@ def main():
                     if clash:
                         reason = f"on track {y1} at {xs} it would come too near {clash}"
                         continue
-                    chosen = (xs, y1, xv, needs_m3, down, new_shapes)
+                    chosen = (xs, y1, xv, needs_m3, down, new_shapes, flips)
                     break
                 if chosen:
                     break
@@ -382,7 +485,12 @@ def main():
         if chosen is None:
             left.append(f"{name} at {x0} {y0}: {reason}")
             continue
-        xs, y1, xv, needs_m3, down, new_shapes = chosen
+        xs, y1, xv, needs_m3, down, new_shapes, flips = chosen
+        for owner_name, point, rect, box, mirrored in flips:
+            flip_rect(block.findNet(owner_name), point, rect)
+            near[:] = [entry for entry in near if not (entry[2] == owner_name and entry[1] == box)]
+            near.append(("M2", mirrored, owner_name))
+            print(f"a1 via slide: the M2 patch of {owner_name} at {point} goes to the other end of its landing")
         paths = [(tech.findLayer("M1"), [(xs, y1)], via12)]
         if xs != xv:
             paths.append((m2, [(xs, y1), (xv, y1)], None))
