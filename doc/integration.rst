@@ -10,8 +10,8 @@ specification (``doc/interface.rst``), the floorplan and clocking in the plan
 
 The figures come from the final database of run p9 (A0), which ends ``SIGNOFF
 PASS``, and the views that ``make handoff`` wrote from it. A1's views come from its
-final database of run p9 and passed the same checks (see `Open items`_ for what A1
-still misses).
+final database of run p10, which also ends ``SIGNOFF PASS``, and passed the same
+checks.
 
 Outline and pins
 ----------------
@@ -238,13 +238,12 @@ chip's GDS has no layout for them.
 Open items
 ----------
 
-- A1 is not signed off: it passes the whole sign-off run, but 33 new V1 vias at
-  spare and changed pins have M1 feet that stand a few nm out of their pins
-  (0.0061 um2 in all), so A1 changes M1, which a metal-only stepping from V1 up
-  must not. Its timing models have arcs on ``desc_flags[0]`` (173 inputs with setup
-  and 155 with hold, against A0's 172 and 154), and the setup that ``desc_valid``
-  needs at SS rises from -28.6 ps to +2.0 ps, because the valid now passes the
-  mirror gate.
+- A1's timing models have arcs on ``desc_flags[0]`` (173 inputs with setup and 155
+  with hold, against A0's 172 and 154), and the setup that ``desc_valid`` needs at SS
+  rises from -28.6 ps to +2.0 ps, because the valid now passes the mirror gate.
+- A1 adds 12 vias from M5 to M6 on three nets that it routes again. The kit's deck
+  flags every such via (``V5.M6.AUX.2``, a class that sign-off does not judge), so
+  a chip-level run of that deck finds a few more of these markers in A1 than in A0.
 - DRC reads a sample of the die's windows, and ASAP7 has no LVS deck, so the metal
   is traced to the cell pins instead.
 - The spare-cell map of each revision is written by ``make spare-map``

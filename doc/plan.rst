@@ -452,10 +452,10 @@ three units of one scan flop, NAND2, NOR2, AND2, OR2, XOR2, AO22 and two inverte
 with one tie-high and one tie-low cell. The flops hang on the free ``core_clk``
 trunk, join the chains and have their data input tied low. The gates are marked
 dont_touch, so no repair step takes them. ``flow/spare_map.py`` measures the area
-and the reach on a database. On the final databases of run p9:
+and the reach on a database. On the final databases of A0 (run p9) and A1 (run p10):
 
 ==============================  ====================  ====================
-Figure                          A0 (run p9)           A1 (run p9)
+Figure                          A0 (run p9)           A1 (run p10)
 ==============================  ====================  ====================
 spare cells                     2,755 in 95 clusters  2,755 in 95 clusters
 share of the cell area          2.94%                 2.94%
@@ -470,3 +470,11 @@ cell, so its figures count the spares that it uses.
 A1 is a metal-only script on the routed A0 database. It gates the counted valid
 with ``~desc_flags[0]`` ahead of the I0 valid register and adds a sticky status bit
 that is set when a peel ends with leftovers and cleared by writing one.
+
+The kit's V1 via has an M1 foot 22 nm tall, while the short M1 pieces of a cell
+pin are 18 nm tall, so a via on such a piece adds M1 outside the pin. The router
+reaches each pin of A1's changed nets at the one access point that A0's database
+keeps for the cell pattern, which often lies on such a piece. After the route, each
+new via of that kind is moved along its M2 track onto the pin's upright strip, or
+onto a nearby track joined through the net's own M3, where the kit's spacing allows
+(``flow/a1_via_slide.py``). A1 then changes nothing below V1.

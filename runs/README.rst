@@ -109,3 +109,13 @@ rest on its typical-only Liberty view and are estimates.
      - 67,182
      - 11,033 cells
      - `p9_repair_chain_and_a1.rst`, ``img/p9_final.png``
+   * - p10
+     - A1 ECO with its new vias moved into their pins, its own checks, and both whole sign-off runs (A0 of p9)
+     - +7.1 (A0 and A1, sign-off)
+     - 0
+     - +8.1 (A0), +8.3 (A1), FF
+     - 0
+     - 0 (A1 router)
+     - 67,182 (no cell added)
+     - 11,033 cells
+     - `p10_a1_vias_and_release.rst`, ``img/p10_a1_floorplan.png``

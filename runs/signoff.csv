@@ -38,4 +38,4 @@ fre_a1,power_mw,211.008
 fre_a1,setup_slack_ns,0.007069
 fre_a1,synth_cells,57961
 fre_a1,timed_endpoints,56434
-fre_a1,wire_length_um,539459
+fre_a1,wire_length_um,539460
