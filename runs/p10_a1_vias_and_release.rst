@@ -276,7 +276,7 @@ A1's first whole run failed on the M2 corner described above. After the fix::
     PASS  ir           2 of 2 items passed        (1.13% on VDD, 1.07% on VSS, estimates)
     PASS  goals        6 of 6 items passed        (cells added, removed, resized, moved: 0)
     SIGNOFF PASS fre_a1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-    @A1REL@
+    SIGNOFF PASS fre_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults     (--release)
 
 =======================================  ==============  ==============
 Item                                     A1, run p9      A1, run p10
@@ -290,6 +290,12 @@ IR drop on VDD (estimate)                1.13%           1.13%
 idle power against full load             not run         10.29%
 scan shift                               not run         16 of 16 chains
 =======================================  ==============  ==============
+
+``make handoff HANDOFF_DESIGN=fre_a1`` took A1's views again from this database, and
+every view check passed (``desc_valid`` needs +2.06 ps of setup at SS in the model
+against +2.07 ps on the block; the SDC and SPEF give +7.07 ps of setup and +24.57 ps
+of hold in ``func`` at SS, as the database does). CI passed on a clean clone of
+commit 5afaa3d with an empty home folder in 18 minutes.
 
 Not run in p10: a ``make signoff`` from a clean checkout (A0's stages were not
 rebuilt, since none of their inputs changed), and A0's hand-off views, which are
