@@ -297,6 +297,9 @@ against +2.07 ps on the block; the SDC and SPEF give +7.07 ps of setup and +24.5
 of hold in ``func`` at SS, as the database does). CI passed on a clean clone of
 commit 5afaa3d with an empty home folder in 18 minutes.
 
+A0's own checks other than ``make formal`` (14 of 14 tasks) were not run again in
+p10; they are run p9's, on the same database.
+
 Not run in p10: a ``make signoff`` from a clean checkout (A0's stages were not
 rebuilt, since none of their inputs changed), and A0's hand-off views, which are
 those of run p9. A1's route was run by make; the via step was run again by hand on
