@@ -2,7 +2,9 @@ Sorell-FRE design review
 ========================
 
 The plan was reviewed against the requirements by reading and arithmetic, before any
-RTL was written, and later once more. Each row below is a fault shown with a
+RTL was written, and later once more. The B0 stepping was reviewed in the same way
+against its RTL, the SRAM model, the testbench and the clock-tree flow (R11, R12 and
+B4). Each row below is a fault shown with a
 concrete case, the fix now in the plan or the specification, and the testbench run
 (``+test=NAME``) or flow run that covers it. Severity is high where the block gives
 wrong records or hangs, and medium where it loses data only in a corner of its use.
@@ -143,3 +145,37 @@ wrong records or hangs, and medium where it loses data only in a corner of its u
      - Passes repeat while one makes progress. The pass limit, 384 after reset,
        only stops a peel of corrupted data.
      - ``peel_order``
+   * - R11
+     - In B0 the ``errors`` run posts nine flips at a quiet point. The testbench
+       holds one request at a time, and the SRAM model applies it at the macro's
+       next write edge, which B0 stops between writes. Eight requests are
+       overwritten before any write edge and the ninth lands late. The error counters and record flags then
+       disagree with the testbench's model.
+     - high
+     - The SRAM model applies a requested flip when it is posted, and the A0 and
+       A1 testbench logs stay as they are.
+     - ``errors`` and ``mixed`` on B0 with the old SRAM model (expected to fail) and
+       with the new one, and the A0 and A1 testbench logs (not run yet)
+   * - R12
+     - The first B0 plan put a flop for each gate enable beside its gate. The port
+       enables are combinational terms of flops in ``fre_merge``, ``fre_peel``, the
+       peel lanes and ``fre_regs``, so a registered copy gives the macro its edge a
+       cycle after the access. A W-stage write is lost and the flow's record is one
+       packet short.
+     - high
+     - Each gate takes its port's own enable, timed from the farthest source, with
+       a duplicate source flop where the distance needs one.
+     - B0's gate checks in the SRAM model and in B0's own gate testbench (each
+       gate's latched enable against its macros' ``ren_in`` or ``wen_in`` at every
+       edge, no edge in the idle window), and the ``workload`` records (not run
+       yet)
+   * - B4
+     - ``fre_icg`` is the kit's smallest gate, limited to 46 fF at SS, while three
+       macro clock pins load 75 fF before their wire. A gate at the pins fails
+       sign-off's slew and capacitance checks.
+     - high
+     - Each gate drives one leaf buffer for its pins. The gate's clock pin is then
+       about 250 ps early, which leaves the enable about 440 ps at SS, and the
+       advance of 50 to 150 ps is held at FF too, where A0 kept 51.7 ps.
+     - the clock-tree stage's advance at SS and FF and the setup at each gate's
+       enable pin, then sign-off's slew and capacitance checks (not run yet)

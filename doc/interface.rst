@@ -520,3 +520,98 @@ The edge on which a ring write is applied in the core domain cannot be seen at
 the ports, so the same-edge rule is best checked formally. For that, the sticky
 register is ``u_regs.leftover_seen_q`` of ``fre_top``, and a ring write is applied
 in the cycle in which ``u_regs.access_write`` is high.
+
+B0 stepping
+-----------
+
+B0 is a full-layer stepping with the function of A1. Its ports, addresses,
+register fields, reset values, reset lengths and records, and every outcome on this
+page, are those of A1, including the mirrored descriptors and the sticky leftover
+bit. The difference is inside the block. Each SRAM port gets its clock through a
+clock gate that passes a ``core_clk`` edge only when the port makes an access on it,
+because the macros draw power on every clock edge, accessed or not.
+
+Port clock gates
+~~~~~~~~~~~~~~~~
+
+B0 has 16 gates, each an ``fre_icg`` with ``scan_en`` as its test enable. In each
+merge unit (*t* = 0, 1, 2) a gate clocks one port of the three word macros of one
+set, which share that port's address and enable. In the filter a gate clocks one
+port of each array's macro (*a* = 0, 1). A gate's enable is the port's own enable
+for the coming edge, the same term that drives the macros' ``ren_in`` or ``wen_in``
+pin, and it is not registered again. Instance names are in ``fre_top``, and a macro
+or flop without a unit prefix is in the gate's own unit.
+
+==========================================  ===================  ==================  ==================================
+Gate                                        Macros (pin)         Enable              Source flops
+==========================================  ===================  ==================  ==================================
+``u_merge<t>.u_gate_read_a``                ``u_ram_a0`` to      ``read_enable_a``   ``h_valid_q``, ``h_set_q``,
+                                            ``a2`` (``rclk``)                        ``u_lane<t>.read_q``,
+                                                                                     ``u_peel.issue_q``,
+                                                                                     ``u_peel.table_q``,
+                                                                                     ``u_peel.closed_epoch_q[0]``
+``u_merge<t>.u_gate_read_b``                ``u_ram_b0`` to      ``read_enable_b``   as for ``u_gate_read_a``
+                                            ``b2`` (``rclk``)
+``u_merge<t>.u_gate_write_a``               ``u_ram_a0`` to      ``write_enable_a``  ``e_valid_q``, ``e_set_q``,
+                                            ``a2`` (``wclk``)                        ``u_lane<t>.write_q``,
+                                                                                     ``u_peel.zero_q``,
+                                                                                     ``u_peel.zero_table_q``,
+                                                                                     ``u_peel.closed_epoch_q[0]``,
+                                                                                     ``u_regs.clearing_q``,
+                                                                                     ``u_core_reset.stage2_q``
+``u_merge<t>.u_gate_write_b``               ``u_ram_b0`` to      ``write_enable_b``  as for ``u_gate_write_a``
+                                            ``b2`` (``wclk``)
+``u_filter.g_port_clock[a].u_gate_read``    ``u_ram_<a>``        ``h_valid_q``       ``h_valid_q``
+                                            (``rclk``)
+``u_filter.g_port_clock[a].u_gate_write``   ``u_ram_<a>``        ``w_valid_q``       ``w_valid_q``
+                                            (``wclk``)
+==========================================  ===================  ==================  ==================================
+
+In a merge unit the set A enables are
+
+- ``read_enable_a = (h_valid_q & ~h_set_q) | (peel_read & ~peel_set)``, the R-stage
+  read of a descriptor of set A or a peel read of set A,
+- ``write_enable_a = clear_write | (e_valid_q & ~e_set_q) | (peel_write & ~peel_set)``,
+  the SRAM clear after a core reset, the W-stage write of set A or a peel write of
+  set A,
+
+and the set B enables take the set bits uninverted. ``peel_read`` is the scan read
+of this sub-table or a removal read by the lane, ``peel_write`` is the zero write of
+this sub-table or a removal write by the lane, ``peel_set`` is the closed set
+(``u_peel.closed_epoch_q[0]``), and ``clear_write`` is ``u_regs.clearing_q`` while
+the synchronised core reset is low.
+
+Clock edges
+~~~~~~~~~~~
+
+While ``scan_en`` is low, a macro's ``rclk`` rises on a ``core_clk`` edge exactly
+when its ``ren_in`` is high in the cycle that ends at that edge, and its ``wclk``
+exactly when its ``wen_in`` is high. These are the edges on which the same design
+with free macro clocks makes an enabled access, so no access is added or lost and
+the records do not change. On every other edge the pin stays low. A macro
+therefore gets no edge in an idle window (no descriptor in the pipeline, no peel
+busy or pending, no record in the export buffer or the output register), and none
+while a core reset holds the enable flops cleared. The clear after a core reset
+opens the write gates of both sets in every merge unit for its 128 cycles. The
+filter is cleared through its row-valid flops, so its macros get no edge then.
+
+While ``scan_en`` is high every gate is open, and the macros are clocked on every
+edge as in A0 and A1.
+
+Verification of B0
+~~~~~~~~~~~~~~~~~~
+
+B0 runs the released testbench with the A1 cases unchanged, so every outcome above
+is checked as on A1. B0 adds its own checks in a separate file, which hold at
+every ``core_clk`` edge while ``scan_en`` is low:
+
+- the enable that each gate has latched for the edge equals ``ren_in`` (read gates)
+  or ``wen_in`` (write gates) of each of its macros,
+- each macro clock pin rises on the edges on which its port is enabled and on no
+  other,
+- no macro clock pin moves in the idle window of the ``workload`` run.
+
+Error injection must not wait for a write edge, because B0 stops a macro's write
+clock between writes. For B0 the SRAM model must apply a requested flip when the
+testbench posts it, since the testbench expects the flip from the next ``core_clk``
+edge on, and the A0 and A1 testbench logs must not change with that model.

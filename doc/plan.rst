@@ -478,3 +478,128 @@ keeps for the cell pattern, which often lies on such a piece. After the route, e
 new via of that kind is moved along its M2 track onto the pin's upright strip, or
 onto a nearby track joined through the net's own M3, where the kit's spacing allows
 (``flow/a1_via_slide.py``). A1 then changes nothing below V1.
+
+The B0 stepping
+---------------
+
+B0 is the next full-layer stepping, level ``fre_b0`` (sign-off configuration
+``signoff/fre_b0.toml``, build folder ``build/fre_b0``). It has the function of A1
+and adds a clock gate on each SRAM port group. Its RTL is A1's with
+``b0/rtl.patch`` applied, and A0 and A1 still build from the same checkout. The
+interface specification gives the gates, their enables and the testbench's rules
+(section B0 stepping).
+
+Why gate the SRAM clocks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off reads 211.08 mW for the full-load window of A0 (run p6): 37.15 mW of
+cells, 123.93 mW from the SRAM view and 50.0 mW that the specification adds. The
+view charges 1.345 pJ on every edge, rising and falling, of each of a macro's two
+clock pins, whether the port is enabled or not. A free clock pin has two edges a
+cycle, so at 1.125 GHz it costs 2 x 1.345 pJ x 1.125 GHz = 3.03 mW, a macro 6.05 mW
+and the twenty macros 121.1 mW. The other 2.9 mW of the view are the data and
+address pins. Much of that clock power does no work. The closed set is accessed
+only while the peel runs, and in an idle window every macro edge is wasted.
+
+Gates and enables
+~~~~~~~~~~~~~~~~~
+
+Each merge unit gets four gates, one per set and port, and each clocks the three
+word macros that share that port's address and enable. The filter gets one gate
+per array and port. That makes 12 + 4 = 16 gates (``fre_icg``, test enable
+``scan_en`` as for the root gates).
+
+A gate takes the port's existing enable for the coming edge, the combinational term
+that also drives the macro's ``ren_in`` or ``wen_in``. A registered copy would open
+the gate one edge after the access and lose it. So a macro gets an edge in exactly
+the cycles in which A1 makes an access, and the records do not change. Read data is
+still used only in the cycle after its read, and same-edge accesses are still
+forwarded, so nothing in the pipeline depends on the edges that B0 removes.
+
+The filter's enables are its own H and W valid flops. The merge units' enables are
+made from the merge unit's H and E valid and set flops, the peel lane's removal read
+and write flops, the peel engine's scan issue, table, zero-write and closed-set
+flops, and for the writes the SRAM clear flop in ``fre_regs`` and the synchronised
+core reset.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+The gates hang on the SRAM branch, which is fed from the ungated root as in A0.
+Each gate stands near its macros and drives one leaf buffer for its port's clock
+pins. The gate cannot drive the pins itself, because ``ICGx1`` is limited to 46 fF
+at SS, while three macro clock pins load 75 fF before some 70 um of wire.
+
+The macro pins must keep the advance of 50 to 150 ps on the mean register latency
+at FF as well as at SS. A0's tree kept it at FF with little to spare (51.7 ps in
+run p7), and the gate and leaf buffer add a delay that differs between the
+corners.
+
+The gate and its leaf buffer take about 150 ps at SS, so the gate's clock pin sees
+the edge about 250 ps ahead of the mean register edge that launches its enable. The
+enable's budget at SS is then
+
+=========================================  ========
+Item                                       ps
+=========================================  ========
+clock period                               888.9
+gate clock ahead of the launching edge     -250
+uncertainty                                -27
+source flop, clock to output               -75
+gate's setup                               -65
+OCV                                        -35
+left for logic and wire                    about 440
+=========================================  ========
+
+Hold at the gate's enable is easy for the same reason, because the enable cannot
+change before the launching edge, which comes after the gate's own.
+
+The farthest source is ``fre_peel`` in the east strip, about 170 um from the gates
+of the first table slice. If its path does not fit in 440 ps with that wire, the
+source flop gets a duplicate near the west slices, with the same D input and so the
+same timing. The synchronised core reset reaches the write enables through
+``clear_write`` and also drives the reset of every register, so the clear term gets
+a copy of its own in the same way if that net's buffers do not fit.
+
+Floorplan and spares
+~~~~~~~~~~~~~~~~~~~~
+
+The floorplan is A0's: the outline, the macro columns, the pins and the power grid
+stay as they are. The gates and their leaf buffers are placed beside their macro
+columns. B0 is a new placement, so the spare clusters are placed again on A0's
+cluster plan, at least 2% of the cell area with every point within 20 um of a
+cluster.
+
+Power estimate
+~~~~~~~~~~~~~~
+
+At full load the encoding set's nine macros are read and written every cycle, so
+each of their pins has both edges every cycle, four edges a macro. The filter's two
+macros are read and written for every counted descriptor, which is every cycle at
+full load. The closed set's macros are clocked only by the peel. A pass reads each
+group on 128 of its 396 cycles, every removal adds a read and a write in its target
+group, and the pure cell's clear and the leftover pass add writes. The workload's
+window holds four epochs of 3,000 cycles with some 160 flows each, and three of
+their peels fall inside it. By a rough count that is about half an edge per closed
+macro per cycle, some 6 mW, and the estimate carries 7. One edge per cycle of one
+pin costs 1.345 pJ x 1.125 GHz = 1.51 mW.
+
+========================================  ======  ===============  ==========
+Part                                      Macros  Edges per macro  mW
+                                                  per cycle
+========================================  ======  ===============  ==========
+encoding set                              9       4                54.5
+filter                                    2       4                12.1
+closed set                                9       about 0.5        about 7
+data and address pins                     20      as in A0         about 3
+standard cells (run p6)                                            37
+the specification's 2.5 mW per SRAM       20                       50
+total                                                              about 164
+========================================  ======  ===============  ==========
+
+The figure is an estimate, because it rests on the SRAM's typical-only view. It
+stands against the goal of at most 190 mW, 90% of A0's 211.08 mW. It errs on the
+high side in two places. About one descriptor in 32 of the workload is a mirrored
+copy, which B0 does not count, so the encoding set and filter draw about 2 mW less
+than the table gives. The cells keep run p6's figure, although the leaf buffers now
+switch only when their gate is open.
