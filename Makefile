@@ -233,7 +233,7 @@ IDLE_POWER_DB ?= $(BUILD)/final/fre_final.odb
 IDLE_POWER_SPEF ?= $(BUILD)/final/fre_final.spef
 POWER_DIR ?= $(BUILD)/power
 POWER_BENCH_DIR ?= $(BUILD)/power_bench
-POWER_DESIGN ?= design.json
+POWER_DESIGN ?= $(DESIGN_JSON)
 POWER_TB ?= tb/fre_power_tb.sv
 power_activity = python3 flow/idle_power.py --design $(POWER_DESIGN) --power-bench $(POWER_TB) --bench-dir $(POWER_BENCH_DIR)
 IDLE_LIMIT_PCT := 15
@@ -322,21 +322,32 @@ scan-shift-cases: $(BUILD)/place/fre_place.odb
 early: $(BUILD)/place/fre_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $<
 
-# Sign-off of both revisions: A0 from the flow, A1 by the metal-only ECO on A0's final database.
-# Each revision gets the command's whole run, the project's own scripts and the hand-off views. Each
-# step runs even when another fails, and make fails at the end if any did. The command exits 0 when
-# every failure is listed in signoff/pending.
+# Sign-off of the three revisions: A0 from the flow, A1 by the metal-only ECO on A0's final database,
+# and B0 from the flow on its own sources. A0 and B0 are built side by side, each at its own thread
+# count. Each revision gets the command's whole run, the project's own scripts and the hand-off
+# views. Each step runs even when another fails, and make fails at the end if any did. The command
+# exits 0 when every failure is listed in signoff/pending.
 OWN_CHECKS := repair check spares-final scan-shift-final targets xcheck idle-power formal
 A1_OWN_CHECKS := a1-edge a1-edge-cases layer-compare spare-map a1-idle-power a1-scan-shift
+B0_OWN_CHECKS := b0-repair b0-check b0-spares-final b0-scan-shift-final b0-targets b0-xcheck b0-idle-power
 SIGNOFF_A1_CONFIG := signoff/fre_a1.toml
+SIGNOFF_B0_CONFIG := signoff/fre_b0.toml
 
-signoff: final a1-final a1-synth a1-sources
-	@failed=""; for target in $(OWN_CHECKS) $(A1_OWN_CHECKS); do \
+.PHONY: revisions revisions-a revisions-b0 b0-function
+revisions: revisions-a revisions-b0
+revisions-a: final a1-final a1-synth a1-sources
+revisions-b0: b0-final b0-synth
+
+signoff:
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse revisions
+	@failed=""; for target in $(OWN_CHECKS) $(A1_OWN_CHECKS) $(B0_OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
 	  signoff run $(SIGNOFF_CONFIG) --out build/signoff/fre || failed="$$failed signoff-a0"; \
 	  signoff run $(SIGNOFF_A1_CONFIG) --out build/signoff/fre_a1 || failed="$$failed signoff-a1"; \
+	  signoff run $(SIGNOFF_B0_CONFIG) --out build/signoff/fre_b0 || failed="$$failed signoff-b0"; \
 	  $(MAKE) --no-print-directory handoff || failed="$$failed handoff-a0"; \
 	  $(MAKE) --no-print-directory handoff HANDOFF_DESIGN=fre_a1 || failed="$$failed handoff-a1"; \
+	  $(MAKE) --no-print-directory handoff HANDOFF_DESIGN=fre_b0 || failed="$$failed handoff-b0"; \
 	  if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 model-test:
@@ -346,10 +357,14 @@ model-test:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
-ci: model-test check spares early function formal
+# B0's bench runs on its synthesized netlist too, so CI synthesizes B0.
+b0-function: b0-synth
+	signoff run $(SIGNOFF_B0_CONFIG) --only lock,design,bench --out build/signoff/ci_b0
+
+ci: model-test check spares early function formal b0-function
 
 clean:
 	rm -rf $(BUILD)
 
 # A1 stepping, its bench, the hand-off views of each revision, and the pictures
-include mk/a1.mk mk/a1_bench.mk mk/a1_eco.mk mk/handoff.mk mk/formal.mk mk/eco_repair.mk mk/pictures.mk
+include mk/a1.mk mk/a1_bench.mk mk/a1_eco.mk mk/handoff.mk mk/formal.mk mk/eco_repair.mk mk/pictures.mk mk/b0.mk

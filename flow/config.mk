@@ -34,7 +34,8 @@ SEQ_LIB := $(LIB_DIR)/asap7sc7p5t_SEQ_$(firstword $(VT_LIST))_SS_nldm_220123.lib
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFL* DFFASRHQNx1* DHLx* DLLx*
 
 # synthesis
-RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+DESIGN_JSON ?= design.json
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 CLOCK_PS := 888.9
 TIEHI := TIEHIx1_ASAP7_75t_$(PRIMARY_TAG) H
 TIELO := TIELOx1_ASAP7_75t_$(PRIMARY_TAG) L
