@@ -41,6 +41,11 @@ foreach {check side} {setup max hold min} {
 }
 close $summary
 
+if {$::env(MODE) eq "func"} {
+  source $::env(FLOW_DIR)/group_summary.tcl
+  path_group_summary $name.groups.txt
+}
+
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} \
   -digits 1 > $name.setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} \

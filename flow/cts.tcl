@@ -12,6 +12,24 @@ set out $::env(STAGE_DIR)
 source $::env(FLOW_DIR)/clock_procs.tcl
 
 
+# SRAM port gates
+# Where the SRAM clocks are gated by port, a clock gate drives the pins of its port group. The gate
+# moves from the root to the SRAM branch, and drives its pins through one leaf buffer.
+set port_gates [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(SRAM)} {
+    foreach pin {rclk wclk} {
+      set driver [[[$inst findITerm $pin] getNet] getFirstOutput]
+      if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        dict lappend port_gates [[$driver getInst] getName] [list $inst $pin]
+      }
+    }
+  }
+}
+dict for {name pins} $port_gates {
+  [[$block findInst $name] findITerm CLK] disconnect
+}
+
 # SRAM clock pins
 # The tree builder would give the SRAMs a tree balanced to the registers. They get a branch of
 # their own instead, built below the trunk and held ahead of the register leaves afterwards.
@@ -79,12 +97,9 @@ if {[llength $straps] == 0} {
   error "no core M5 strap on VDD"
 }
 set offset [expr {round(($::env(MACRO_HALO) + 0.5) * $dbu)}]
-foreach sram $srams {
-  set name [string map {. _ \\ {}} [$sram getName]]_clock
+proc leaf_buffer {name sram y} {
+  global block straps offset
   set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SRAM_LEAF_BUFFER)] $name]
-  set leaf_net [odb::dbNet_create $block ${name}_output]
-  $leaf_net setSigType CLOCK
-  lassign [centre [$sram findITerm rclk]] x y
   set half [expr {[[$leaf getMaster] getWidth] / 2}]
   if {[$sram getOrient] eq "MY"} {
     set edge [expr {[[$sram getBBox] xMax] + $offset}]
@@ -93,24 +108,65 @@ foreach sram $srams {
     set edge [expr {[[$sram getBBox] xMin] - $offset}]
     set x [lindex [lmap strap $straps {expr {$strap + $half <= $edge ? $strap : [continue]}}] end]
   }
-  set x [expr {$x - $half}]
-  $leaf setLocation $x $y
+  $leaf setLocation [expr {$x - $half}] $y
   $leaf setPlacementStatus PLACED
-  [$leaf findITerm A] connect $sram_net
-  [$leaf findITerm Y] connect $leaf_net
-  foreach pin {rclk wclk} {
-    [$sram findITerm $pin] connect $leaf_net
-  }
+  return $leaf
 }
-puts "cts: core_clk_root drives $::env(ROOT_GATES), sram_clock_root for [llength $srams] SRAMs and core_clk_trunk,\
-  which drives [llength $free] sinks"
+
+if {[dict size $port_gates] == 0} {
+  foreach sram $srams {
+    set name [string map {. _ \\ {}} [$sram getName]]_clock
+    set leaf [leaf_buffer $name $sram [lindex [centre [$sram findITerm rclk]] 1]]
+    set leaf_net [odb::dbNet_create $block ${name}_output]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect $sram_net
+    [$leaf findITerm Y] connect $leaf_net
+    foreach pin {rclk wclk} {
+      [$sram findITerm $pin] connect $leaf_net
+    }
+  }
+  puts "cts: core_clk_root drives $::env(ROOT_GATES), sram_clock_root for [llength $srams] SRAMs and core_clk_trunk,\
+    which drives [llength $free] sinks"
+} else {
+  # Each gated pin gets a leaf buffer of its own, as in A0, because one buffer at the middle of a
+  # column reached the outer macros 27 ps after the middle one at SS (run p12), which left 39.6 ps of
+  # advance at FF. The smallest gate is too slow for the column's wire, so the gate is sized up. It
+  # stands beside the leaf of its middle macro, on the channel side.
+  dict for {name pins} $port_gates {
+    set gate [$block findInst $name]
+    $gate swapMaster [[ord::get_db] findMaster $::env(SRAM_GATE_CELL)]
+    set leaves {}
+    foreach pin $pins {
+      lassign $pin sram sram_pin
+      set leaf_name [string map {. _ \\ {}} [$sram getName]]_$sram_pin
+      set leaf [leaf_buffer $leaf_name $sram [lindex [centre [$sram findITerm $sram_pin]] 1]]
+      set leaf_net [odb::dbNet_create $block ${leaf_name}_output]
+      $leaf_net setSigType CLOCK
+      [$leaf findITerm A] connect [[$gate findITerm GCLK] getNet]
+      [$leaf findITerm Y] connect $leaf_net
+      [$sram findITerm $sram_pin] connect $leaf_net
+      lappend leaves [list [lindex [centre $leaf] 1] $leaf $sram]
+    }
+    lassign [lindex [lsort -integer -index 0 $leaves] [expr {[llength $leaves] / 2}]] y leaf sram
+    set box [$leaf getBBox]
+    if {[$sram getOrient] eq "MY"} {
+      $gate setLocation [$box xMax] [$box yMin]
+    } else {
+      $gate setLocation [expr {[$box xMin] - [[$gate getMaster] getWidth]}] [$box yMin]
+    }
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] connect $sram_net
+  }
+  puts "cts: core_clk_root drives $::env(ROOT_GATES), sram_clock_root [dict size $port_gates] SRAM port gates and\
+    core_clk_trunk, which drives [llength $free] sinks"
+}
 
 # One tree is built below the trunk buffer, one below the SRAM root and one below each gate. The
 # builder does not balance them against each other, so that the root gates stay at the top, and the
 # branches are evened out below.
 set roots [list [$trunk_net getName] sram_clock ring_clk]
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && ![dict exists $port_gates [$inst getName]]} {
     lappend roots [[[$inst findITerm GCLK] getNet] getName]
   }
 }
@@ -391,6 +447,23 @@ dict for {corner values} $advances {
   set sorted [lsort -real $values]
   puts $report [format "advance at %s: min %.1f, max %.1f over %d pins (planned %s)" $corner [lindex $sorted 0] \
     [lindex $sorted end] [llength $sorted] $::env(SRAM_ADVANCE)]
+}
+
+# The port gates' enables are timed against the gate's own clock pin, which is earlier than the
+# register leaves.
+if {[dict size $port_gates] > 0} {
+  puts $report "\nSRAM port gates: clock pin latency (ps) and enable setup slack at SS (ps)"
+  puts $report [format "%-44s %8s %8s %8s" gate SS FF slack]
+  set slacks {}
+  dict for {name pins} $port_gates {
+    set path [find_timing_paths -to [get_pins $name/ENA] -path_delay max]
+    set slack [sta::time_sta_ui [$path slack]]
+    lappend slacks $slack
+    puts $report [format "%-44s %8.1f %8.1f %8.1f" [string map {\\ {}} $name] [pin_latency $name/CLK SS] \
+      [pin_latency $name/CLK FF] $slack]
+  }
+  puts $report [format "port gate enables: worst setup slack %.1f ps over %d gates" \
+    [tcl::mathfunc::min {*}$slacks] [llength $slacks]]
 }
 puts $report "\nbuffers added by setup repair: $setup_buffers, by hold repair: $hold_buffers"
 close $report

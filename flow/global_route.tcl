@@ -19,6 +19,8 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER) $::env(ROUTE_ADJUS
 global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
+source $::env(FLOW_DIR)/group_summary.tcl
+path_group_summary $out/timing_summary_before_repair.txt
 set report [open $out/timing_global_route.txt w]
 puts $report [format "after global route: setup %.1f ps (TNS %.1f), hold %.1f ps" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
@@ -53,6 +55,7 @@ puts $report [format "after repair: setup %.1f ps (TNS %.1f), hold %.1f ps" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
   [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 close $report
+path_group_summary $out/timing_summary.txt
 
 # The kit's technology LEF has no antenna rules, so repair has nothing to mend. It runs to say so.
 repair_antennas

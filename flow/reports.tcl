@@ -2,38 +2,18 @@
 set out $::env(STAGE_DIR)
 
 # path groups
-# Each group is found by its start or end registers. A group that matches nothing is reported as such.
-set summary [open $out/timing_summary.txt w]
-puts $summary [format "%-14s %10s" group "WNS (ps)"]
-set groups {}
-foreach {name option targets} [list \
-  merge_loop -to [get_cells -quiet {u_merge*.u_cell_q*}] \
-  sram_read -from [get_cells -quiet -filter "ref_name == $::env(SRAM)" *] \
-  hash -to [get_cells -quiet {u_merge*.h_index_q* u_filter.h_* u_lane*.hash_q*}] \
-  port_inputs -from [all_inputs -no_clocks] \
-  port_outputs -to [all_outputs]] {
-  if {[llength $targets] == 0} {
-    puts $summary [format "%-14s %10s" $name "no match"]
-    continue
+source $::env(FLOW_DIR)/group_summary.tcl
+path_group_summary $out/timing_summary.txt
+foreach {name option targets} [path_group_targets] {
+  if {[llength $targets] > 0} {
+    group_path -name $name $option $targets
   }
-  group_path -name $name $option $targets
-  lappend groups $name
 }
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew capacitance fanout} \
   -digits 1 > $out/timing_paths.rpt
 report_checks -path_delay max -group_path_count 1 -format end -digits 1 > $out/timing_groups.rpt
 report_checks -path_delay max -from [get_cells -quiet -filter "ref_name == $::env(SRAM)" *] \
   -to [get_cells -quiet {u_merge*.d_*}] -format full_clock_expanded -digits 1 > $out/timing_merge_read.rpt
-
-foreach group $groups {
-  set paths [find_timing_paths -path_group $group -path_delay max -group_path_count 1]
-  if {[llength $paths] > 0} {
-    puts $summary [format "%-14s %10.1f" $group [sta::time_sta_ui [[lindex $paths 0] slack]]]
-  }
-}
-puts $summary [format "worst slack %.1f ps, total negative slack %.1f ps" \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-close $summary
 
 report_tns > $out/timing_tns.rpt
 report_wns >> $out/timing_tns.rpt
