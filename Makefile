@@ -111,8 +111,11 @@ $(BUILD)/groute/fre_global_route.odb: $(BUILD)/groute/inputs.sha
 $(BUILD)/route/inputs.sha: $(BUILD)/groute/fre_global_route.odb FORCE
 	$(call stamp,$< flow/load.tcl flow/route.tcl,FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
 
+# A detailed route takes about 25 GB, so the routes of revisions built side by side take turns.
+ROUTE_TURN := flock build/detailed_route.lock env
+
 $(BUILD)/route/fre_route.odb: $(BUILD)/route/inputs.sha
-	$(call run,STAGE_DIR=$(@D) INPUT=$(BUILD)/groute/fre_global_route.odb $(OPENROAD) flow/route.tcl,route)
+	$(call run,$(ROUTE_TURN) STAGE_DIR=$(@D) INPUT=$(BUILD)/groute/fre_global_route.odb $(OPENROAD) flow/route.tcl,route)
 	@grep -E 'Number of violations|Total wire length' $(@D)/route.log | tail -2
 
 # timing ECO on the routed database

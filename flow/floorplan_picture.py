@@ -35,6 +35,7 @@ PIN_GROUPS = [
 ]
 SPARE_COLOUR = "#000000"
 USED_SPARE_COLOUR = "#ff00ff"
+GATE_COLOUR = "#00e5ff"
 
 
 def unit_group(unit):
@@ -64,6 +65,7 @@ def cell_class(name, master_type):
 cells = []
 macros = []
 pins = []
+port_gates = defaultdict(list)
 die = core = None
 with open(layout) as stream:
     for line in stream:
@@ -88,9 +90,23 @@ with open(layout) as stream:
                 cells.append(record)
         elif fields[0] == "pin":
             pins.append({"name": fields[1], "box": [float(value) for value in fields[3:7]]})
+        elif fields[0] == "gate":
+            port_gates[fields[1]].append({"leaf": fields[2], "macro": fields[3], "pin": fields[4]})
 if die is None or not cells or not macros:
     print(f"FAIL {layout} holds no outline, cells or macros")
     sys.exit(1)
+
+# SRAM port gates and their leaf buffers, counted as clock cells
+by_name = {record["name"]: record for record in cells + macros}
+leaf_names = {pin["leaf"] for gated in port_gates.values() for pin in gated if pin["leaf"] != "-"}
+missing = sorted((set(port_gates) | leaf_names | {pin["macro"] for gated in port_gates.values() for pin in gated})
+                 - set(by_name))
+if missing:
+    print(f"FAIL {layout} names SRAM port gates, leaf buffers or SRAMs that it does not hold: {', '.join(missing)}")
+    sys.exit(1)
+for name in set(port_gates) | leaf_names:
+    by_name[name]["class"] = "clock"
+    by_name[name]["unit"] = None
 
 # units of the unnamed logic
 # The netlist is flat, so only registers and a few kept cells carry their unit in the name. The
@@ -136,7 +152,7 @@ top_margin = 52
 scale = (width - left - right) / die[2]
 die_height = die[3] * scale
 legend_top = top_margin + die_height + 44
-legend_rows = (len(UNITS) + len(NEUTRAL) + 3 + 3) // 4
+legend_rows = (len(UNITS) + len(NEUTRAL) + 3 + 3 + (2 if port_gates else 0)) // 4
 height = int(legend_top + 17 * legend_rows)
 image = pya.QImage(width, height, pya.QImage.Format_RGB32)
 image.fill(pya.QColor("#ffffff"))
@@ -259,6 +275,41 @@ for record in macros:
     painter.drawText(pya.QPointF(-text_width(label, name_font) / 2, 4), label)
     painter.restore()
 
+# SRAM port gates
+# The read and write gates of a port group stand about a um apart, as do their leaf buffers at each
+# SRAM, so each pair shows as one marker at this scale. A gate stands beside the leaf of its middle
+# SRAM, so the gate is drawn open to show that leaf. Before the clock tree stage a gate drives its
+# SRAMs directly, and its lines go to their centres.
+
+
+def centre(name):
+    box = by_name[name]["box"]
+    return to_pixels((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+
+def diamond(x, y, size):
+    return pya.QPolygonF([pya.QPointF(x, y - size), pya.QPointF(x + size, y), pya.QPointF(x, y + size),
+                          pya.QPointF(x - size, y)])
+
+
+painter.setBrush(pya.QBrush())
+for line_pen in (pen("#000000", 3.0), pen(GATE_COLOUR, 1.4)):
+    painter.setPen(line_pen)
+    for gate, gated in sorted(port_gates.items()):
+        gate_x, gate_y = centre(gate)
+        for pin in gated:
+            leaf_x, leaf_y = centre(pin["macro"] if pin["leaf"] == "-" else pin["leaf"])
+            painter.drawLine(pya.QPointF(gate_x, gate_y), pya.QPointF(leaf_x, leaf_y))
+for line_pen in (pen("#000000", 3.4), pen(GATE_COLOUR, 1.8)):
+    painter.setPen(line_pen)
+    for name in sorted(port_gates):
+        painter.drawPolygon(diamond(*centre(name), 6.0))
+painter.setPen(pen("#000000", 0.8))
+painter.setBrush(pya.QBrush(pya.QColor(GATE_COLOUR)))
+for name in sorted(leaf_names):
+    x, y = centre(name)
+    painter.drawEllipse(pya.QPointF(x, y), 2.8, 2.8)
+
 # pins
 group_colours = dict(PIN_GROUPS)
 
@@ -343,6 +394,10 @@ legend.append(("cluster", "spare-cell cluster", SPARE_COLOUR))
 if used_spares:
     legend.append(("used", f"spare cell in use ({len(used_spares)})", USED_SPARE_COLOUR))
 legend.append(("macro", "SRAM (fakeregfile_128x64)", "#f4f1e6"))
+if port_gates:
+    legend.append(("gate", f"SRAM port clock gate ({len(port_gates)})", GATE_COLOUR))
+if leaf_names:
+    legend.append(("leaf", f"SRAM clock leaf buffer ({len(leaf_names)})", GATE_COLOUR))
 columns = 4
 column_width = (width - 16) / columns
 legend_font = font(11)
@@ -355,6 +410,18 @@ for index, (kind, label, colour) in enumerate(legend):
         painter.setPen(pen(colour, 1.4))
         painter.setBrush(pya.QBrush())
         painter.drawEllipse(pya.QPointF(x + 8, y - 4.5), 5.0, 5.0)
+    elif kind == "gate":
+        painter.setBrush(pya.QBrush())
+        for line_pen in (pen("#000000", 3.4), pen(colour, 1.8)):
+            painter.setPen(line_pen)
+            painter.drawPolygon(diamond(x + 8, y - 4.5, 6.0))
+    elif kind == "leaf":
+        for line_pen in (pen("#000000", 3.0), pen(colour, 1.4)):
+            painter.setPen(line_pen)
+            painter.drawLine(pya.QPointF(x, y - 4.5), pya.QPointF(x + 16, y - 4.5))
+        painter.setPen(pen("#000000", 0.8))
+        painter.setBrush(pya.QBrush(pya.QColor(colour)))
+        painter.drawEllipse(pya.QPointF(x + 8, y - 4.5), 2.8, 2.8)
     else:
         size = 6 if kind == "used" else 16
         painter.setPen(pen("#000000", 1.0))
@@ -376,4 +443,5 @@ painter.end()
 if not image.save(output, "PNG"):
     print(f"FAIL could not write {output}")
     sys.exit(1)
-print(f"floorplan picture {output}: {width} x {height} pixels, {len(clusters)} spare clusters")
+gate_note = f", {len(port_gates)} SRAM port gates with {len(leaf_names)} leaf buffers" if port_gates else ""
+print(f"floorplan picture {output}: {width} x {height} pixels, {len(clusters)} spare clusters{gate_note}")

@@ -34,4 +34,33 @@ foreach bterm [$block getBTerms] {
   puts $out [join [list pin [$bterm getName] [$bterm getIoType] [expr {[$box xMin] / $dbu}] \
     [expr {[$box yMin] / $dbu}] [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]] \t]
 }
+
+# SRAM port gates
+# A clock gate met on the way up from an SRAM clock pin, through buffers only, gates that pin. The
+# buffer next to the pin is its leaf buffer, or "-" before the clock tree stage.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin {rclk wclk} {
+    set net [[$inst findITerm $pin] getNet]
+    set leaf -
+    while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+      set cell [$driver getInst]
+      set master [[$cell getMaster] getName]
+      if {[string match ICG* $master]} {
+        puts $out [join [list gate [string map {\\ {}} [$cell getName]] $leaf \
+          [string map {\\ {}} [$inst getName]] $pin] \t]
+        break
+      }
+      if {![string match BUF* $master]} {
+        break
+      }
+      if {$leaf eq "-"} {
+        set leaf [string map {\\ {}} [$cell getName]]
+      }
+      set net [[$cell findITerm A] getNet]
+    }
+  }
+}
 close $out

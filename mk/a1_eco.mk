@@ -31,8 +31,8 @@ $(A1_DIR)/eco/inputs.sha: $(BUILD)/final/fre_final.odb FORCE
 $(A1_DIR)/eco/fre_a1_route.odb: $(A1_DIR)/eco/inputs.sha
 	$(call run,STAGE_DIR=$(@D) INPUT=$(BUILD)/final/fre_final.odb $(OPENROAD) flow/a1_eco.tcl,a1_eco)
 	@head -1 $(@D)/a1_eco.txt
-	$(call run,STAGE_DIR=$(@D) INPUT=$(@D)/fre_a1_eco.odb CHANGED_NETS=$(@D)/a1_changed_nets.txt PIN_VIAS=$(@D)/a1_pin_vias.txt \
-	  $(OPENROAD) flow/a1_eco_route.tcl,a1_eco_route)
+	$(call run,$(ROUTE_TURN) STAGE_DIR=$(@D) INPUT=$(@D)/fre_a1_eco.odb CHANGED_NETS=$(@D)/a1_changed_nets.txt \
+	  PIN_VIAS=$(@D)/a1_pin_vias.txt $(OPENROAD) flow/a1_eco_route.tcl,a1_eco_route)
 	@grep -E '^a1 route:|Number of violations' $(@D)/a1_eco_route.log | tail -6
 	$(call run,INPUT=$(@D)/fre_a1_routed.odb OUTPUT=$@ OUTSIDE=$(@D)/a1_pin_layer.txt \
 	  openroad -python -exit -no_init flow/a1_via_slide.py,a1_via_slide)

@@ -1,10 +1,11 @@
 # Floorplan pictures of the final databases and the drop map, copied to runs/img/ under the run's name
 
-.PHONY: pictures floorplan-picture floorplan-picture-a1 drop-map
+.PHONY: pictures floorplan-picture floorplan-picture-a1 b0-floorplan-picture drop-map
 
 PICTURE_RUN ?= p9
 PICTURE_DB ?= $(BUILD)/final/fre_final.odb
 PICTURE_A1_DB ?= $(A1_DIR)/final/fre_final.odb
+PICTURE_B0_DB ?= $(B0_DIR)/final/fre_final.odb
 QT_KLAYOUT := QT_QPA_PLATFORM=offscreen klayout -z -nc -rx
 
 # A picture names its database as a file, never as a prerequisite, because make would then walk the
@@ -32,6 +33,11 @@ floorplan-picture:
 
 floorplan-picture-a1:
 	$(call floorplan_picture,$(PICTURE_A1_DB),Sorell-FRE A1 final database of run $(PICTURE_RUN),$(PICTURE_RUN)_a1_floorplan.png)
+
+# B0's database has no rule of its own at the top level, so a missing one is built by make b0-final.
+b0-floorplan-picture:
+	@test -s $(PICTURE_B0_DB) || $(MAKE) --no-print-directory b0-final
+	$(call floorplan_picture,$(PICTURE_B0_DB),Sorell-FRE B0 final database of run $(PICTURE_RUN),$(PICTURE_RUN)_b0_floorplan.png)
 
 # The drop map is drawn from the grid analysis of the whole sign-off run (make signoff) by default.
 # The voltage file of make ir-estimate can be given instead. Both analyses hold VDD at 0.7 V, so the
