@@ -332,7 +332,8 @@ early: $(BUILD)/place/fre_place.odb
 # exits 0 when every failure is listed in signoff/pending.
 OWN_CHECKS := repair check spares-final scan-shift-final targets xcheck idle-power formal
 A1_OWN_CHECKS := a1-edge a1-edge-cases layer-compare spare-map a1-idle-power a1-scan-shift
-B0_OWN_CHECKS := b0-repair b0-check b0-spares-final b0-scan-shift-final b0-targets b0-xcheck b0-idle-power
+B0_OWN_CHECKS := b0-repair b0-check b0-spares-final b0-scan-shift-final b0-targets b0-xcheck b0-idle-power b0-gates \
+  b0-gates-cases
 SIGNOFF_A1_CONFIG := signoff/fre_a1.toml
 SIGNOFF_B0_CONFIG := signoff/fre_b0.toml
 
@@ -370,4 +371,5 @@ clean:
 	rm -rf $(BUILD)
 
 # A1 stepping, its bench, the hand-off views of each revision, and the pictures
-include mk/a1.mk mk/a1_bench.mk mk/a1_eco.mk mk/handoff.mk mk/formal.mk mk/eco_repair.mk mk/pictures.mk mk/b0.mk
+include mk/a1.mk mk/a1_bench.mk mk/a1_eco.mk mk/handoff.mk mk/formal.mk mk/eco_repair.mk mk/pictures.mk mk/b0.mk \
+  mk/b0_bench.mk
