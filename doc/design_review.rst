@@ -154,8 +154,10 @@ wrong records or hangs, and medium where it loses data only in a corner of its u
      - high
      - The SRAM model applies a requested flip when it is posted, and the A0 and
        A1 testbench logs stay as they are.
-     - ``errors`` and ``mixed`` on B0 with the old SRAM model (expected to fail) and
-       with the new one, and the A0 and A1 testbench logs (not run yet)
+     - ``errors`` and ``mixed`` on B0 with the old SRAM model and with the new one,
+       and the A0 and A1 testbench logs. With the old model ``errors`` failed
+       (1,683 mismatches) and ``mixed`` passed, since none of its flips reaches a
+       record. With the new model both pass, and the A0 and A1 logs are unchanged.
    * - R12
      - The first B0 plan put a flop for each gate enable beside its gate. The port
        enables are combinational terms of flops in ``fre_merge``, ``fre_peel``, the
@@ -165,10 +167,10 @@ wrong records or hangs, and medium where it loses data only in a corner of its u
      - high
      - Each gate takes its port's own enable, timed from the farthest source, with
        a duplicate source flop where the distance needs one.
-     - B0's gate checks in the SRAM model and in B0's own gate testbench (each
-       gate's latched enable against its macros' ``ren_in`` or ``wen_in`` at every
-       edge, no edge in the idle window), and the ``workload`` records (not run
-       yet)
+     - B0's gate checks in the SRAM model (``+sram_clocks_gated``) and in
+       ``make b0-gates`` (each gate's latched enable against its macros'
+       ``ren_in`` or ``wen_in`` at every edge, no edge in the idle window), and the
+       ``workload`` records. A copy with a registered enable is rejected by both.
    * - B4
      - ``fre_icg`` is the kit's smallest gate, limited to 46 fF at SS, while three
        macro clock pins load 75 fF before their wire. A gate at the pins fails
