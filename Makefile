@@ -333,7 +333,7 @@ early: $(BUILD)/place/fre_place.odb
 OWN_CHECKS := repair check spares-final scan-shift-final targets xcheck idle-power formal
 A1_OWN_CHECKS := a1-edge a1-edge-cases layer-compare spare-map a1-idle-power a1-scan-shift
 B0_OWN_CHECKS := b0-repair b0-check b0-spares-final b0-scan-shift-final b0-targets b0-xcheck b0-idle-power b0-gates \
-  b0-gates-cases
+  b0-gates-cases b0-formal
 SIGNOFF_A1_CONFIG := signoff/fre_a1.toml
 SIGNOFF_B0_CONFIG := signoff/fre_b0.toml
 
@@ -372,4 +372,4 @@ clean:
 
 # A1 stepping, its bench, the hand-off views of each revision, and the pictures
 include mk/a1.mk mk/a1_bench.mk mk/a1_eco.mk mk/handoff.mk mk/formal.mk mk/eco_repair.mk mk/pictures.mk mk/b0.mk \
-  mk/b0_bench.mk
+  mk/b0_bench.mk mk/b0_formal.mk

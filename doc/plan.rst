@@ -526,18 +526,30 @@ Clock structure
 ~~~~~~~~~~~~~~~
 
 The gates hang on the SRAM branch, which is fed from the ungated root as in A0.
-Each gate stands near its macros and drives one leaf buffer for its port's clock
-pins. The gate cannot drive the pins itself, because ``ICGx1`` is limited to 46 fF
-at SS, while three macro clock pins load 75 fF before some 70 um of wire.
+Each gate stands near its macros, beside the middle macro's pins, and drives the
+port's clock pins through leaf buffers. The gate cannot drive the pins itself,
+because ``ICGx1`` is limited to 46 fF at SS, while three macro clock pins load 75 fF
+before some 70 um of wire.
+
+The clock-tree stage gives every gated pin a leaf buffer of its own (``BUFx10``,
+40 in all), as A0 gives every macro one, and sizes the port gates up to ``ICGx4``
+(``SRAM_GATE_CELL``), which drives the three leaf inputs over the column. Run p12
+tried the other two ways first. One leaf buffer at the middle pin of a column
+reached the outer macros 27 ps later than the middle one at SS, which left 39.6 ps
+of advance at FF. Leaf buffers per pin behind the smallest gate put the merge
+units' pins 110 ps after the filter's, so the advance spread to 200 ps at SS. With
+the sized gate the advance is 86.9 to 115.1 ps at SS and 59.0 to 71.6 ps at FF at
+the clock tree.
 
 The macro pins must keep the advance of 50 to 150 ps on the mean register latency
 at FF as well as at SS. A0's tree kept it at FF with little to spare (51.7 ps in
 run p7), and the gate and leaf buffer add a delay that differs between the
 corners.
 
-The gate and its leaf buffer take about 150 ps at SS, so the gate's clock pin sees
-the edge about 250 ps ahead of the mean register edge that launches its enable. The
-enable's budget at SS is then
+The gate and its leaf buffer take about 110 ps at SS, so the gate's clock pin sees
+the edge about 200 ps ahead of the mean register edge that launches its enable (194
+to 208 ps against a mean of 401.6 ps in run p12). The plan's budget at SS, made
+with 250 ps, is
 
 =========================================  ========
 Item                                       ps
@@ -550,6 +562,10 @@ gate's setup                               -65
 OCV                                        -35
 left for logic and wire                    about 440
 =========================================  ========
+
+In run p12 the enables kept 19.8 ps at the clock tree and 9.8 ps after the global
+route's repair. The worst were the merge units' read enables, fed by the peel
+control's table select, and their write enables, fed by the SRAM clear term.
 
 Hold at the gate's enable is easy for the same reason, because the enable cannot
 change before the launching edge, which comes after the gate's own.
