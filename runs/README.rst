@@ -119,3 +119,13 @@ rest on its typical-only Liberty view and are estimates.
      - 67,182 (no cell added)
      - 11,033 cells
      - `p10_a1_vias_and_release.rst`, ``img/p10_a1_floorplan.png``
+   * - p12
+     - B0's first build, to the global route
+     - +5.0 (global route)
+     - 0
+     - +10.0 (global route)
+     - 0
+     - not run
+     - 67,116 (global route)
+     - 16,782 (clock tree)
+     - `p12_b0_first_build.rst`

@@ -98,3 +98,76 @@ port inputs     10.5 (148.4)     10.5 (148.4)
 port outputs    203.5 (71.0)     203.5 (71.0)
 worst           -203.2           5.4
 ==============  ===============  ===============
+
+Testbench, mutants and proofs
+-----------------------------
+
+With the SRAM model of release 1.1, which applies a requested flip at the macro's
+next write edge, B0's ``errors`` run failed, as the review's R11 predicted::
+
+    test=errors,stepping=a1     BENCH FAIL: 1683 mismatches in test errors
+    CORRECTED_COUNT read 2, model 201 to 201
+    UNCORRECTABLE_COUNT read 3, model 35 to 53
+
+``mixed`` passed with it, since none of the flips that it draws with seed 1 reaches
+a record. The model now applies a flip when the testbench posts it. Sign-off's
+bench then passes all 12 of B0's runs on the RTL and 48 of 48 runs on the
+synthesised netlist, and the logs of A0's and A1's 12 runs, A0's 96 netlist runs
+and A0's four-state run are the same as before.
+
+Under ``+sram_clocks_gated`` the model also judges the gated pins: an edge with the
+port disabled, an edge in an idle window, and an access whose edge does not come.
+Sign-off's mutants on B0:
+
+============  ==============  ==============  ==========================================
+Draw          Caught          Control caught  Survivors
+============  ==============  ==============  ==========================================
+default       30 of 30        19 of 20        ``salt_data_q`` load condition inverted
+seed 11       28 of 30        19 of 20        ``filter_active`` stuck at 0; salt bit 13
+                                              of word 20 stuck at 1 (filter hash 0);
+                                              ``i0_valid_q`` reset lost
+seed 12       30 of 30        20 of 20        none
+============  ==============  ==============  ==========================================
+
+The encode root gate held open first survived on B0, because the model judged idle
+pins only at read edges, which B0's idle windows no longer have. The model now
+samples the pins once a cycle, and the mutant is caught. The salt bit stuck at 1 is
+a real fault that A0's runs catch and B0's do not (README, open items). The other
+survivors are the ones that ``make b0-formal`` proves equivalent on B0's sources.
+
+``make b0-gates`` (every gate's latched enable against its macros' enables at every
+edge, in all 12 runs, and every pin clocked on every edge with ``scan_en`` high)
+passes, and ``make b0-gates-cases`` rejects a gate held open, a registered enable,
+a gate that ignores ``scan_en`` and a root gate held open. ``make b0-formal`` passes
+16 tasks and its 9 failing cases give counterexamples (238 s).
+
+Checks on the placed database
+-----------------------------
+
+``make b0-check`` (floorplan, pins, layers, 16 chains), ``make b0-spares``
+(2,755 spare cells in 95 clusters, 3.13% of the cell area, worst point 17.54 um from
+a cluster), ``make b0-scan-shift`` (16 of 16 chains) and ``make b0-xcheck`` pass.
+
+Power estimate
+--------------
+
+The project's idle-power script on the clock tree's database (placement
+parasitics, TT, RTL activity of B0's workload run) gives, with A0's final database
+of run p9 for comparison (mW, typical-only SRAM view, so estimates):
+
+==============  ======  ==========  ======  ==========
+Window          A0      A0 SRAMs    B0      B0 SRAMs
+                cells               cells
+==============  ======  ==========  ======  ==========
+full load       49.54   123.64      47.72   73.84
+idle            5.10    123.63      3.95    2.58
+==============  ======  ==========  ======  ==========
+
+B0's idle ratio is 8.28% (A0 10.29%). No gate clock toggles in the idle window.
+
+Not run
+-------
+
+The detailed route waits for the route of run p11's A1, since two routes do not
+fit in memory together. The timing ECO, repair, final stage, the own checks on the
+final database, sign-off and hand-off of B0 are not run in this record.
