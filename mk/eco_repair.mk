@@ -28,8 +28,9 @@ $(BUILD)/repair/before/clock_actions.list: $(BUILD)/repair/before/fre_eco.spef
 	  SWAP_DISTANCE=$(SWAP_DISTANCE) CLOCK_ACTIONS=$@ $(OPENROAD) flow/eco_repair_clocks.tcl,clocks)
 	@sed 's/^/before: /' $(@D)/clock_actions.txt
 
+# The repair's incremental route takes as much memory as a whole route, so it takes its turn too.
 $(BUILD)/repair/fre_repair.odb: $(BUILD)/repair/before/fre_eco.spef $(BUILD)/repair/before/clock_actions.list
-	$(call run,STAGE_DIR=$(@D) INPUT=$(BUILD)/eco/fre_eco.odb SPEF=$< REPAIR_MARGIN=$(REPAIR_MARGIN) \
+	$(call run,$(ROUTE_TURN) STAGE_DIR=$(@D) INPUT=$(BUILD)/eco/fre_eco.odb SPEF=$< REPAIR_MARGIN=$(REPAIR_MARGIN) \
 	  CLOCK_ACTIONS=$(BUILD)/repair/before/clock_actions.list $(OPENROAD) flow/eco_repair.tcl,repair)
 	@grep -E '^(before|changed|after)' $(@D)/repair.txt
 
