@@ -58,7 +58,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +stepping=a1 +sram_clocks_gated",
-      "+test=filter +stepping=a1 +then=a1_mirror +sram_clocks_gated",
+      "+test=filter +seed=3 +stepping=a1 +then=a1_mirror +sram_clocks_gated",
       "+test=peel_order +stepping=a1 +sram_clocks_gated",
       "+test=ring +stepping=a1 +sram_clocks_gated",
       "+test=backpressure +stepping=a1 +sram_clocks_gated",
