@@ -63,3 +63,14 @@ locked set gained B0's limits file after release 1.1, and the checkout of releas
 figure equals the one recorded for A0 in ``runs/signoff.csv`` (the log prints some
 to fewer digits): setup +7.069 ps, hold +8.138 ps, 211.08 mW, 11,033 um2 of cells,
 539,030 um of wire, 57,931 synthesised cells, 56,432 timed endpoints.
+
+A1
+--
+
+A1's ECO on that database wrote the same databases as release 1.1's A1, byte for
+byte: the spare mapping, the route of the changed nets (2,309 s, 126 violations
+after the first pass and none after the second) and the step that moves the new V1
+vias into their pins (33 of 33 moved, 90 s), whose result in release 1.1 came from
+a run of the same command by hand on the routed database. A1's final database,
+netlist, DEF and the four corner reports are equal too, the SPEF but for its date
+line and the GDS but for the dates of its 193 headers.
