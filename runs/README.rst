@@ -119,6 +119,16 @@ rest on its typical-only Liberty view and are estimates.
      - 67,182 (no cell added)
      - 11,033 cells
      - `p10_a1_vias_and_release.rst`, ``img/p10_a1_floorplan.png``
+   * - p11
+     - clean ``make signoff`` of release 1.1 (A0 and A1), databases equal to the release's
+     - +7.1 (A0, sign-off)
+     - 0
+     - +8.1 (A0, FF)
+     - 0
+     - 0 (A0 router)
+     - 67,182
+     - 11,033 cells
+     - `p11_clean_build_1_1.rst`
    * - p12
      - B0's first build, to the global route
      - +5.0 (global route)
