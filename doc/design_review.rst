@@ -180,4 +180,7 @@ wrong records or hangs, and medium where it loses data only in a corner of its u
        about 250 ps early, which leaves the enable about 440 ps at SS, and the
        advance of 50 to 150 ps is held at FF too, where A0 kept 51.7 ps.
      - the clock-tree stage's advance at SS and FF and the setup at each gate's
-       enable pin, then sign-off's slew and capacitance checks (not run yet)
+       enable pin, then sign-off's slew and capacitance checks. Run p12 gave each
+       gated pin a leaf buffer and sized the gates to ``ICGx4``: 86.9 to 115.1 ps
+       at SS, 59.0 to 71.6 ps at FF, enables +19.8 ps at the clock tree. Sign-off's
+       checks are not run yet.
