@@ -74,3 +74,14 @@ vias into their pins (33 of 33 moved, 90 s), whose result in release 1.1 came fr
 a run of the same command by hand on the routed database. A1's final database,
 netlist, DEF and the four corner reports are equal too, the SPEF but for its date
 line and the GDS but for the dates of its 193 headers.
+
+Not run, or not finished
+------------------------
+
+A whole sign-off of A1 on the clean build's final database was started the same
+way and stopped after 8 minutes, when the machine had 4 GB left beside B0's
+detailed route (20 GB and growing). ``make signoff`` itself was still in the own
+checks of A0 when this record was written. Its own checks, its two whole sign-off
+runs and the hand-off views are not in this record. The own checks of runs p9 and
+p10 were made on databases equal to these, but this run's own checks were not seen
+to end.

@@ -175,6 +175,9 @@ B0's idle ratio is 8.28% (A0 10.29%). No gate clock toggles in the idle window.
 Not run
 -------
 
-The detailed route waits for the route of run p11's A1, since two routes do not
-fit in memory together. The timing ECO, repair, final stage, the own checks on the
-final database, sign-off and hand-off of B0 are not run in this record.
+The detailed route waited for the route of run p11's A1, since two routes do not
+fit in memory together, and started at 14:22 at 6 threads. Its first pass held
+20 GB after half an hour, and its iterations were still running when this record
+was written (3,380 violations at half of the first repair pass). The timing ECO,
+repair, final stage, the own checks on the final database, sign-off and hand-off
+of B0 are not in this record.
