@@ -235,6 +235,30 @@ latency of the SS and FF models where the SRAM clock pins load the tree, the pow
 also an abstract without layout, so its 20 cells are empty in the GDS and the
 chip's GDS has no layout for them.
 
+The B0 stepping
+---------------
+
+B0 keeps A0's outline, pins, ports, supplies and constraints, so a copy of B0 takes
+A0's place on the chip with no change at the top. What changes inside:
+
+- Each SRAM port group gets its clock through a gate that opens only for an
+  access (16 gates, ``ICGx4``, with one ``BUFx10`` leaf for each of the 40 SRAM
+  clock pins). ``scan_en`` opens every gate, so scan shift clocks the SRAMs as in
+  A0. The top needs no new control, and ``scan_en`` must still be held low outside
+  shift.
+- ``core_clk`` still enters through one port buffer, so the pin's load stays as in
+  A0. The latencies inside move, and B0's timing models will give them. In run
+  p12 the clock tree put the register leaves at a mean of 401.6 ps at SS, with the
+  SRAM pins 86.9 to 115.1 ps ahead of them.
+- Power falls. By the project's own estimate at B0's clock tree (TT, typical-only
+  SRAM view), the SRAM view draws 73.8 mW at full load against A0's 123.6 mW, and
+  2.6 mW in an idle window against 123.6 mW, while the cells draw 47.7 and 4.0 mW.
+  With the specification's 2.5 mW per SRAM, sign-off's full-load figure is
+  expected near 160 mW against A0's 211.08 mW. These are estimates until B0's
+  sign-off runs.
+
+B0 has no final database yet, so its hand-off views are not written.
+
 Open items
 ----------
 
