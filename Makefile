@@ -327,9 +327,9 @@ early: $(BUILD)/place/fre_place.odb
 
 # Sign-off of the three revisions: A0 from the flow, A1 by the metal-only ECO on A0's final database,
 # and B0 from the flow on its own sources. A0 and B0 are built side by side, each at its own thread
-# count. Each revision gets the command's whole run, the project's own scripts and the hand-off
-# views. Each step runs even when another fails, and make fails at the end if any did. The command
-# exits 0 when every failure is listed in signoff/pending.
+# count, and the routes take turns (ROUTE_TURN). Each revision gets the command's whole run, the
+# project's own scripts and the hand-off views. Each step runs even when another fails, and make
+# fails at the end if any did. The command exits 0 when every failure is listed in signoff/pending.
 OWN_CHECKS := repair check spares-final scan-shift-final targets xcheck idle-power formal
 A1_OWN_CHECKS := a1-edge a1-edge-cases layer-compare spare-map a1-idle-power a1-scan-shift
 B0_OWN_CHECKS := b0-repair b0-check b0-spares-final b0-scan-shift-final b0-targets b0-xcheck b0-idle-power b0-gates \
@@ -343,16 +343,25 @@ revisions-a: final a1-final a1-synth a1-sources
 revisions-b0: b0-final b0-synth
 
 signoff:
-	$(MAKE) --no-print-directory -j 2 --output-sync=recurse revisions
-	@failed=""; for target in $(OWN_CHECKS) $(A1_OWN_CHECKS) $(B0_OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
-	  signoff run $(SIGNOFF_CONFIG) --out build/signoff/fre || failed="$$failed signoff-a0"; \
-	  signoff run $(SIGNOFF_A1_CONFIG) --out build/signoff/fre_a1 || failed="$$failed signoff-a1"; \
-	  signoff run $(SIGNOFF_B0_CONFIG) --out build/signoff/fre_b0 || failed="$$failed signoff-b0"; \
-	  $(MAKE) --no-print-directory handoff || failed="$$failed handoff-a0"; \
-	  $(MAKE) --no-print-directory handoff HANDOFF_DESIGN=fre_a1 || failed="$$failed handoff-a1"; \
-	  $(MAKE) --no-print-directory handoff HANDOFF_DESIGN=fre_b0 || failed="$$failed handoff-b0"; \
-	  if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+	@mkdir -p build; rm -f build/signoff_failed.txt
+	@$(MAKE) --no-print-directory -k -j 2 --output-sync=recurse revisions || echo "revisions" >> build/signoff_failed.txt
+	-$(MAKE) --no-print-directory -j 2 --output-sync=recurse signoff-checks signoff-runs
+	@for design in fre fre_a1 fre_b0; do \
+	    $(MAKE) --no-print-directory handoff HANDOFF_DESIGN=$$design || echo "handoff-$$design" >> build/signoff_failed.txt; \
+	  done
+	@if [ -s build/signoff_failed.txt ]; then echo "failed: $$(tr '\n' ' ' < build/signoff_failed.txt)"; exit 1; fi
+
+# The own checks and the command's runs read only the final databases, so they run side by side.
+.PHONY: signoff-checks signoff-runs
+signoff-checks:
+	@for target in $(OWN_CHECKS) $(A1_OWN_CHECKS) $(B0_OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$target || echo "$$target" >> build/signoff_failed.txt; \
+	  done
+
+signoff-runs:
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/fre || echo "signoff-fre" >> build/signoff_failed.txt
+	signoff run $(SIGNOFF_A1_CONFIG) --out build/signoff/fre_a1 || echo "signoff-fre_a1" >> build/signoff_failed.txt
+	signoff run $(SIGNOFF_B0_CONFIG) --out build/signoff/fre_b0 || echo "signoff-fre_b0" >> build/signoff_failed.txt
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model/tests

@@ -2,6 +2,7 @@
 #
 #   make handoff                           A0, from build/fre/final into build/fre/handoff
 #   make handoff HANDOFF_DESIGN=fre_a1     A1, from build/fre_a1/final into build/fre_a1/handoff
+#   make handoff HANDOFF_DESIGN=fre_b0     B0, from build/fre_b0/final into build/fre_b0/handoff
 
 .PHONY: handoff handoff-views
 
@@ -18,12 +19,13 @@ HANDOFF_STA := sta -no_init -no_splash -exit
 
 # The model is compared with the block on one input and one output of the given clock, at the port
 # budgets' load. Ports that the block does not read in functional mode have no arcs: the scan enable,
-# held low, and in A0 the descriptor flags, of which A1 reads flag 0.
+# held low, and in A0 the descriptor flags, of which A1 and B0 read flag 0.
 HANDOFF_COMPARE := desc_valid rec_valid core_clk
 HANDOFF_LOAD_FF := 10
 HANDOFF_TOLERANCE_PS := 1
 HANDOFF_UNTIMED_fre := desc_flags* scan_en
 HANDOFF_UNTIMED_fre_a1 := desc_flags[1] desc_flags[2] desc_flags[3] scan_en
+HANDOFF_UNTIMED_fre_b0 := $(HANDOFF_UNTIMED_fre_a1)
 HANDOFF_UNTIMED ?= $(HANDOFF_UNTIMED_$(HANDOFF_DESIGN))
 
 # Each check is first given a view with one fault and must reject it. Where the view has ports, the
