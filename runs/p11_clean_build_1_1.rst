@@ -89,6 +89,10 @@ on A0's final netlist (16 of 16 chains), the targets (all 6, SRAM advance 88.0 t
 115.5 ps at SS and 51.7 to 74.6 ps at FF), the four-state run, idle power (10.29%),
 ``make formal`` (14 of 14 tasks), A1's edge bench and its bad copies, the layer
 comparison (no layer below V1 changed) and the spare map, each with its failing
-case rejected. A1's idle power and scan shift, the two whole sign-off runs and the
-hand-off views had not ended, so the run's total time and its verdicts are not in
-this record.
+case rejected.
+
+The run did not end. It was stopped with the session before A1's idle power and
+scan shift, the two whole sign-off runs and the hand-off views, and its build
+folder and log were not kept. Its total time and verdicts are therefore unknown.
+The next clean build, run p13, is ``make signoff`` of the three revisions from one
+checkout, and it stands in for the rest of this one.

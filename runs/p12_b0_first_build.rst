@@ -178,6 +178,8 @@ Not run
 The detailed route waited for the route of run p11's A1, since two routes do not
 fit in memory together, and started at 14:22 at 6 threads. Its first pass held
 20 GB after half an hour, and its iterations were still running when this record
-was written (3,380 violations at half of the first repair pass). The timing ECO,
-repair, final stage, the own checks on the final database, sign-off and hand-off
-of B0 are not in this record.
+was written (3,380 violations at half of the first repair pass). The route was
+stopped with the session, before it ended, and its build folder was not kept. The
+timing ECO, repair, final stage, the own checks on the final database, sign-off and
+hand-off of B0 were not reached in this run. B0 is built again, from the same
+sources and scripts, in the clean build of run p13.
