@@ -123,7 +123,10 @@ ROUTE_VARS := SLEW_MARGIN CAP_MARGIN ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2 FILL_C
 # ECO_ROUNDS rounds.
 ECO_ROUNDS := 5
 ECO_MARGIN := 5
-ECO_VARS := ECO_ROUNDS ECO_MARGIN RCX_RULES
+# Paths that miss hold at FF by less than ECO_HOLD_MARGIN ps take slower twins where setup allows.
+# The margin is kept for the chip's flat timing, in which hold inside a block reads a few ps worse.
+ECO_HOLD_MARGIN := 5
+ECO_VARS := ECO_ROUNDS ECO_MARGIN ECO_HOLD_MARGIN RCX_RULES
 
 # final database and GDS
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules

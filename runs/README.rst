@@ -120,7 +120,7 @@ rest on its typical-only Liberty view and are estimates.
      - 11,033 cells
      - `p10_a1_vias_and_release.rst`, ``img/p10_a1_floorplan.png``
    * - p11
-     - clean ``make signoff`` of release 1.1 (A0 and A1), databases equal to the release's
+     - clean ``make signoff`` of release 1.1 (A0 and A1), databases equal to the release's; stopped with the session before A1's last checks and the sign-off runs
      - +7.1 (A0, sign-off)
      - 0
      - +8.1 (A0, FF)
@@ -130,7 +130,7 @@ rest on its typical-only Liberty view and are estimates.
      - 11,033 cells
      - `p11_clean_build_1_1.rst`
    * - p12
-     - B0's first build, to the global route
+     - B0's first build, to the global route; its detailed route was stopped with the session
      - +5.0 (global route)
      - 0
      - +10.0 (global route)
