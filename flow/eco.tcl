@@ -80,7 +80,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       continue
     }
     puts $report "round $round: [$inst getName] $name to ${base}SL"
-    lappend swaps [$inst getName] ${base}SL
+    lappend swaps [$inst getName] ${base}SL $name
     incr count
   }
   incr swapped $count
@@ -131,7 +131,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       continue
     }
     puts $report "hold round $round: [$inst getName] $name to ${base}$slower($vt) for $endpoint"
-    lappend swaps [$inst getName] ${base}$slower($vt)
+    lappend swaps [$inst getName] ${base}$slower($vt) $name
     incr count
   }
   incr hold_swapped $count
@@ -145,7 +145,7 @@ puts $report "after: setup [worst max], hold [worst min], $swapped cells swapped
 close $report
 
 set list [open $out/eco_swaps.txt w]
-foreach {name master} $swaps {
-  puts $list "$name $master"
+foreach {name master old} $swaps {
+  puts $list "$name $master $old"
 }
 close $list

@@ -273,8 +273,36 @@ foreach net [$block getNets] {
 }
 puts $report "route: non-default rules taken off [expr {[llength $ndr_nets] / 2}] nets"
 
+# timing ECO swaps
+# A cell that the timing ECO swapped keeps the pin access of its routed master, whose index the new
+# master may not have, and the router aborts on it. Each such cell goes back to its routed master
+# for the route, which has the same pins, and takes the ECO's master again after it.
+set eco_swaps {}
+set channel [open $::env(ECO_SWAPS) r]
+while {[gets $channel line] >= 0} {
+  lassign [split $line " "] name master routed
+  if {![dict exists $eco_swaps $name]} {
+    dict set eco_swaps $name routed $routed
+  }
+  dict set eco_swaps $name master $master
+}
+close $channel
+dict for {name swap} $eco_swaps {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![$inst swapMaster [[ord::get_db] findMaster [dict get $swap routed]]]} {
+    error "cannot take $name back to [dict get $swap routed] for the route"
+  }
+}
+puts $report "route: [dict size $eco_swaps] cells of the timing ECO on their routed masters"
+
 # route
 detailed_route -output_drc $out/repair_drc.rpt -drc_report_iter_step 1 -no_pin_access -verbose 1
+
+dict for {name swap} $eco_swaps {
+  if {![[$block findInst $name] swapMaster [[ord::get_db] findMaster [dict get $swap master]]]} {
+    error "cannot swap $name to [dict get $swap master] after the route"
+  }
+}
 
 foreach {net rule} $ndr_nets {
   $net setNonDefaultRule $rule

@@ -15,7 +15,7 @@ REPAIR_TIMING := $(foreach mode,func shift,$(foreach corner,SS FF,timing_$(mode)
 repair: $(BUILD)/repair/repair_summary.txt
 
 $(BUILD)/repair/inputs.sha: $(BUILD)/eco/fre_eco.odb FORCE
-	$(call stamp,$< flow/load.tcl flow/eco_repair.tcl flow/eco_repair_extract.tcl flow/eco_repair_clocks.tcl constraints/fre_func.sdc,$(REPAIR_VARS))
+	$(call stamp,$< $(BUILD)/eco/eco_swaps.txt flow/load.tcl flow/eco_repair.tcl flow/eco_repair_extract.tcl flow/eco_repair_clocks.tcl constraints/fre_func.sdc,$(REPAIR_VARS))
 
 # The routed database is extracted in a session of its own, and the repair reads the SPEF.
 $(BUILD)/repair/before/fre_eco.spef: $(BUILD)/repair/inputs.sha
@@ -31,7 +31,8 @@ $(BUILD)/repair/before/clock_actions.list: $(BUILD)/repair/before/fre_eco.spef
 # The repair's incremental route takes as much memory as a whole route, so it takes its turn too.
 $(BUILD)/repair/fre_repair.odb: $(BUILD)/repair/before/fre_eco.spef $(BUILD)/repair/before/clock_actions.list
 	$(call run,$(ROUTE_TURN) STAGE_DIR=$(@D) INPUT=$(BUILD)/eco/fre_eco.odb SPEF=$< REPAIR_MARGIN=$(REPAIR_MARGIN) \
-	  CLOCK_ACTIONS=$(BUILD)/repair/before/clock_actions.list $(OPENROAD) flow/eco_repair.tcl,repair)
+	  CLOCK_ACTIONS=$(BUILD)/repair/before/clock_actions.list ECO_SWAPS=$(BUILD)/eco/eco_swaps.txt \
+	  $(OPENROAD) flow/eco_repair.tcl,repair)
 	@grep -E '^(before|changed|after)' $(@D)/repair.txt
 
 $(BUILD)/repair/after/fre_repair.spef: $(BUILD)/repair/fre_repair.odb flow/eco_repair_extract.tcl
