@@ -182,5 +182,8 @@ wrong records or hangs, and medium where it loses data only in a corner of its u
      - the clock-tree stage's advance at SS and FF and the setup at each gate's
        enable pin, then sign-off's slew and capacitance checks. Run p12 gave each
        gated pin a leaf buffer and sized the gates to ``ICGx4``: 86.9 to 115.1 ps
-       at SS, 59.0 to 71.6 ps at FF, enables +19.8 ps at the clock tree. Sign-off's
-       checks are not run yet.
+       at SS, 59.0 to 71.6 ps at FF, enables +19.8 ps at the clock tree. In run
+       p14 the enables keep +34.5 ps at SS on the final database and sign-off's
+       slew and capacitance checks pass. The clock pins of merge unit 2's four
+       port gates read 72.8 to 79.7 ps of clock slew at TT in the project's repair
+       check (limit 60), which stays open with B0's clock slew.

@@ -247,17 +247,22 @@ A0's place on the chip with no change at the top. What changes inside:
   A0. The top needs no new control, and ``scan_en`` must still be held low outside
   shift.
 - ``core_clk`` still enters through one port buffer, so the pin's load stays as in
-  A0. The latencies inside move, and B0's timing models will give them. In run
-  p12 the clock tree put the register leaves at a mean of 401.6 ps at SS, with the
-  SRAM pins 86.9 to 115.1 ps ahead of them.
-- Power falls. By the project's own estimate at B0's clock tree (TT, typical-only
-  SRAM view), the SRAM view draws 73.8 mW at full load against A0's 123.6 mW, and
-  2.6 mW in an idle window against 123.6 mW, while the cells draw 47.7 and 4.0 mW.
-  With the specification's 2.5 mW per SRAM, sign-off's full-load figure is
-  expected near 160 mW against A0's 211.08 mW. These are estimates until B0's
-  sign-off runs.
+  A0 (1.99 fF in B0's SS model). The latencies inside move, and B0's timing models
+  give them. In run p14 the register leaves sit at a mean of 401.6 ps at SS, with
+  the SRAM pins 86.9 to 115.1 ps ahead of them (59.0 to 71.6 ps at FF).
+- Power falls. Sign-off reads 161.13 mW for B0's full-load window (run p14) against
+  A0's 211.08 mW: 37.00 mW of cells, 74.13 mW of the SRAM view and the
+  specification's 50.0 mW. The project's idle script (TT) gives B0 4.51 mW of cells
+  and 2.58 mW of the SRAM view in an idle window, against A0's 5.10 and 123.63 mW,
+  so the idle block draws about 7.1 mW, or 57.1 mW with the specification's 2.5 mW
+  per SRAM (A0: 178.7 mW). Every SRAM figure rests on the view's typical-only
+  model and is an estimate.
 
-B0 has no final database yet, so its hand-off views are not written.
+B0's hand-off views are written by ``make handoff HANDOFF_DESIGN=fre_b0`` from its
+final database of run p14, and each is read back and checked. B0 is not signed
+off: six register clock pins of one salt word leaf have 74.4 ps of clock slew at TT
+against 60 ps (``signoff/pending``), so the views are for floorplanning and early
+chip timing, not for tape-out.
 
 Open items
 ----------

@@ -139,3 +139,23 @@ rest on its typical-only Liberty view and are estimates.
      - 67,116 (global route)
      - 16,782 (clock tree)
      - `p12_b0_first_build.rst`
+   * - p13
+     - clean ``make signoff`` of the three revisions; stopped after B0's final stage (old ECO: setup -18.7 ps, hold -0.7 ps)
+     - -18.7 (B0 final)
+     - -341.3
+     - -0.7 (B0, FF)
+     - 0
+     - 0 (B0 router)
+     - 67,118 (B0)
+     - 11,034 cells (B0)
+     - `p13_clean_build_three.rst`
+   * - p14
+     - B0's timing ECO, repair, whole sign-off (fails clock slew at TT only), own checks, hand-off, DRC draws
+     - +8.4 (B0, sign-off)
+     - 0
+     - +5.2 (B0, FF, sign-off)
+     - 0
+     - 0 (B0 router)
+     - 67,118
+     - 11,034 cells
+     - `p14_b0_eco_and_signoff.rst`, ``img/p14_b0_floorplan.png``
