@@ -334,6 +334,8 @@ OWN_CHECKS := repair check spares-final scan-shift-final targets xcheck idle-pow
 A1_OWN_CHECKS := a1-edge a1-edge-cases layer-compare spare-map a1-idle-power a1-scan-shift
 B0_OWN_CHECKS := b0-repair b0-check b0-spares-final b0-scan-shift-final b0-targets b0-xcheck b0-idle-power b0-gates \
   b0-gates-cases b0-formal
+# The pictures of a clean run go to runs/img/ under the name signoff_*.png.
+SIGNOFF_PICTURES := floorplan-picture floorplan-picture-a1 b0-floorplan-picture
 SIGNOFF_A1_CONFIG := signoff/fre_a1.toml
 SIGNOFF_B0_CONFIG := signoff/fre_b0.toml
 
@@ -356,6 +358,9 @@ signoff:
 signoff-checks:
 	@for target in $(OWN_CHECKS) $(A1_OWN_CHECKS) $(B0_OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$target || echo "$$target" >> build/signoff_failed.txt; \
+	  done
+	@for target in $(SIGNOFF_PICTURES); do \
+	    $(MAKE) --no-print-directory $$target PICTURE_RUN=signoff || echo "$$target" >> build/signoff_failed.txt; \
 	  done
 
 signoff-runs:

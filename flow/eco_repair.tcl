@@ -55,6 +55,32 @@ foreach line [split [read $file] \n] {
 close $file
 puts $report "before: [llength $clock_actions] clock sinks over the target"
 
+# A split leaf's far sinks keep their clock arrival at SS. Fed from the leaf buffer's input, they
+# would skip the leaf wire's delay, some 40 ps at FF on a salt word gate, which broke hold on the
+# scan path out of its word. Each buffer between the leaf buffer's input and the sinks counts as
+# one CTS_DELAY_STEP, the split buffer included, and delay buffers make up the rest.
+source $::env(FLOW_DIR)/clock_procs.tcl
+set split_delays [dict create]
+foreach action $clock_actions {
+  if {[lindex $action 0] ne "split"} {
+    continue
+  }
+  set net [$block findNet [lindex $action 1]]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    error "clock action $action does not match the database"
+  }
+  set leaf [[$net getFirstOutput] getInst]
+  set arrivals {}
+  foreach sink [lrange $action 2 end] {
+    lappend arrivals [pin_latency [join $sink /] SS]
+  }
+  set input [pin_latency [$leaf getName]/A SS]
+  set count [expr {max(1, int(round(([mean $arrivals] - $input) / $::env(CTS_DELAY_STEP))))}]
+  dict set split_delays $action [expr {$count - 1}]
+  puts $report [format "before: sinks of %s at %.1f ps at SS, its leaf buffer's input at %.1f ps, %d delay buffers" \
+    [$net getName] [mean $arrivals] $input [expr {$count - 1}]]
+}
+
 if {[dict size $repair_nets] == 0 && [llength $clock_actions] == 0} {
   close $report
   write_db $out/fre_repair.odb
@@ -74,8 +100,11 @@ global_route -start_incremental
 
 # A sink moves to the leaf of the same parent that already runs past it. A leaf that is routed
 # again has one of its sinks taken off and put back, which marks it for the incremental global
-# route, so that it gets new guides on the clock's layers.
+# route, so that it gets new guides on the clock's layers. A split leaf's far sinks move to a new
+# buffer of the leaf buffer's master, placed at their centre and fed from the leaf buffer's input,
+# so that they get the same tree level and a short wire.
 set clock_nets {}
+set splits 0
 foreach action $clock_actions {
   switch [lindex $action 0] {
     swap {
@@ -104,6 +133,49 @@ foreach action $clock_actions {
       }
       lappend clock_nets $net
       puts $report "clock: [$net getName] routed again"
+    }
+    split {
+      set net [$block findNet [lindex $action 1]]
+      if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+        error "clock action $action does not match the database"
+      }
+      set leaf [[$net getFirstOutput] getInst]
+      set parent [[$leaf findITerm A] getNet]
+      set sinks {}
+      set x 0
+      set y 0
+      foreach sink [lrange $action 2 end] {
+        lassign $sink inst_name pin_name
+        set iterm [[$block findInst $inst_name] findITerm $pin_name]
+        if {$iterm eq "NULL" || [$iterm getNet] ne $net} {
+          error "clock action $action does not match the database"
+        }
+        lassign [$iterm getAvgXY] - pin_x pin_y
+        set x [expr {$x + $pin_x}]
+        set y [expr {$y + $pin_y}]
+        lappend sinks $iterm
+      }
+      set name clock_split_[incr splits]
+      set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
+      set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+      $buffer setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks] / $row_height * $row_height}]
+      $buffer setPlacementStatus PLACED
+      set split_net [odb::dbNet_create $block ${name}_output]
+      $split_net setSigType CLOCK
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm Y] connect $split_net
+      foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $split_net
+      }
+      lappend clock_nets $net $split_net $parent
+      lassign [$buffer getLocation] x y
+      for {set index 1} {$index <= [dict get $split_delays $action]} {incr index} {
+        set delay [buffer_ahead [$buffer findITerm A] $::env(CTS_ROOT_BUFFER) ${name}_delay_$index $x $y]
+        lappend clock_nets [[$delay findITerm Y] getNet]
+      }
+      puts $report "clock: [llength $sinks] sinks of [$net getName] moved to $name ([[$leaf getMaster] getName]),\
+        behind [dict get $split_delays $action] delay buffers"
     }
     default {
       error "unknown clock action $action"

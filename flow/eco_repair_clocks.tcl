@@ -4,9 +4,12 @@
 # A sink far from its leaf's other pins is moved to the leaf of the same clock that already has a
 # pin near it (the same parent net, so the same gate and the same tree level), where one lies
 # within SWAP_DISTANCE um. A sink with no such leaf keeps its leaf, and the leaf's wire is routed
-# again from new guides on the clock's layers. Each line of CLOCK_ACTIONS is one of
+# again from new guides on the clock's layers, or, where CLOCK_LONG_LEAF is split and the leaf is
+# driven by a buffer, its sinks over the target get a buffer of their own beside them, fed from the
+# leaf buffer's input. Each line of CLOCK_ACTIONS is one of
 #   swap PIN_INSTANCE PIN_NAME FROM_NET TO_NET
 #   reroute NET
+#   split NET {PIN_INSTANCE PIN_NAME} ...
 # with the database's names. An empty file means no clock pin is over the target.
 set load_corners {TT}
 source $::env(FLOW_DIR)/load.tcl
@@ -55,6 +58,11 @@ proc distance {inst x y} {
   return [expr {abs([lindex $loc 0] - $x) + abs([lindex $loc 1] - $y)}]
 }
 
+set split [expr {$::env(CLOCK_LONG_LEAF) eq "split"}]
+if {!$split && $::env(CLOCK_LONG_LEAF) ne "reroute"} {
+  error "CLOCK_LONG_LEAF is $::env(CLOCK_LONG_LEAF), not reroute or split"
+}
+set splits [dict create]
 set actions [open $::env(CLOCK_ACTIONS) w]
 set report [open [file rootname $::env(CLOCK_ACTIONS)].txt w]
 puts $report "$pins clock sinks at TT, [expr {[llength $over] / 2}] over $::env(CLOCK_SLEW_TARGET) ps"
@@ -75,7 +83,12 @@ foreach {iterm slew} $over {
   }
   set best ""
   set best_distance $reach
+  set leaf_driver ""
   if {$parent ne "NULL"} {
+    set leaf_driver [[[$net getFirstOutput] getInst] getMaster]
+    if {![regexp {^(BUF|INV)} [$leaf_driver getName]]} {
+      set leaf_driver ""
+    }
     foreach sibling [$parent getITerms] {
       if {![$sibling isInputSignal]} {
         continue
@@ -99,10 +112,42 @@ foreach {iterm slew} $over {
     puts $actions [list swap [$inst getName] [[$iterm getMTerm] getName] [$net getName] [$best getName]]
     puts $report [format "%s %.1f ps on %s: moved to %s, whose nearest pin is %.1f um away" $pin_name $slew \
       [$net getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+  } elseif {$split && $leaf_driver ne ""} {
+    dict lappend splits [$net getName] [list [$inst getName] [[$iterm getMTerm] getName]]
+    puts $report [format "%s %.1f ps on %s: no leaf of the same parent within %s um, given a %s of its own" $pin_name \
+      $slew [$net getName] $::env(SWAP_DISTANCE) [$leaf_driver getName]]
   } else {
     puts $actions [list reroute [$net getName]]
     puts $report [format "%s %.1f ps on %s: no leaf of the same parent within %s um, routed again" $pin_name $slew \
       [$net getName] $::env(SWAP_DISTANCE)]
+  }
+}
+# The sinks of one leaf that lie within SWAP_DISTANCE um of each other share a buffer, so that a
+# leaf with far sinks on two sides gets one buffer on each side.
+dict for {name sinks} $splits {
+  set groups {}
+  foreach sink $sinks {
+    set inst [$block findInst [lindex $sink 0]]
+    lassign [$inst getLocation] x y
+    set joined 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      foreach member [lindex $groups $index] {
+        if {[distance [$block findInst [lindex $member 0]] $x $y] < $reach} {
+          lset groups $index end+1 $sink
+          set joined 1
+          break
+        }
+      }
+      if {$joined} {
+        break
+      }
+    }
+    if {!$joined} {
+      lappend groups [list $sink]
+    }
+  }
+  foreach group $groups {
+    puts $actions [list split $name {*}$group]
   }
 }
 close $actions

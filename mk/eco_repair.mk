@@ -2,12 +2,15 @@
 
 # Nets over a limit are repaired to REPAIR_MARGIN percent under it. Clock sinks over
 # CLOCK_SLEW_TARGET ps at TT (sign-off's limit is 60 ps) move to a leaf of the same parent within
-# SWAP_DISTANCE um, or have their leaf routed again.
+# SWAP_DISTANCE um, or have their leaf routed again (CLOCK_LONG_LEAF reroute) or get a leaf buffer
+# of their own beside them (split).
 REPAIR_MARGIN := 20
 CLOCK_SLEW_LIMIT := 60
 CLOCK_SLEW_TARGET := 58
 SWAP_DISTANCE := 5
-REPAIR_VARS := REPAIR_MARGIN CLOCK_SLEW_TARGET SWAP_DISTANCE RCX_RULES DONT_USE FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2
+# A0 and A1 were released with their long leaves routed again, and keep that.
+CLOCK_LONG_LEAF := reroute
+REPAIR_VARS := REPAIR_MARGIN CLOCK_SLEW_TARGET SWAP_DISTANCE CLOCK_LONG_LEAF CTS_DELAY_STEP CTS_ROOT_BUFFER RCX_RULES DONT_USE FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2
 REPAIR_TIMING := $(foreach mode,func shift,$(foreach corner,SS FF,timing_$(mode)_$(corner).txt))
 
 .PHONY: repair
@@ -15,7 +18,7 @@ REPAIR_TIMING := $(foreach mode,func shift,$(foreach corner,SS FF,timing_$(mode)
 repair: $(BUILD)/repair/repair_summary.txt
 
 $(BUILD)/repair/inputs.sha: $(BUILD)/eco/fre_eco.odb FORCE
-	$(call stamp,$< $(BUILD)/eco/eco_swaps.txt flow/load.tcl flow/eco_repair.tcl flow/eco_repair_extract.tcl flow/eco_repair_clocks.tcl constraints/fre_func.sdc,$(REPAIR_VARS))
+	$(call stamp,$< $(BUILD)/eco/eco_swaps.txt flow/load.tcl flow/eco_repair.tcl flow/eco_repair_extract.tcl flow/eco_repair_clocks.tcl flow/clock_procs.tcl constraints/fre_func.sdc,$(REPAIR_VARS))
 
 # The routed database is extracted in a session of its own, and the repair reads the SPEF.
 $(BUILD)/repair/before/fre_eco.spef: $(BUILD)/repair/inputs.sha
@@ -25,7 +28,7 @@ $(BUILD)/repair/before/fre_eco.spef: $(BUILD)/repair/inputs.sha
 # clock sinks over the target at TT, and what the repair does with each
 $(BUILD)/repair/before/clock_actions.list: $(BUILD)/repair/before/fre_eco.spef
 	$(call run,INPUT=$(BUILD)/eco/fre_eco.odb SPEF=$< TT_LIBS="$(TT_LIBS)" CLOCK_SLEW_TARGET=$(CLOCK_SLEW_TARGET) \
-	  SWAP_DISTANCE=$(SWAP_DISTANCE) CLOCK_ACTIONS=$@ $(OPENROAD) flow/eco_repair_clocks.tcl,clocks)
+	  SWAP_DISTANCE=$(SWAP_DISTANCE) CLOCK_LONG_LEAF=$(CLOCK_LONG_LEAF) CLOCK_ACTIONS=$@ $(OPENROAD) flow/eco_repair_clocks.tcl,clocks)
 	@sed 's/^/before: /' $(@D)/clock_actions.txt
 
 # The repair's incremental route takes as much memory as a whole route, so it takes its turn too.
@@ -41,7 +44,7 @@ $(BUILD)/repair/after/fre_repair.spef: $(BUILD)/repair/fre_repair.odb flow/eco_r
 # after the repair, every clock sink against the limit itself
 $(BUILD)/repair/after/clock_actions.list: $(BUILD)/repair/after/fre_repair.spef flow/eco_repair_clocks.tcl
 	$(call run,INPUT=$(BUILD)/repair/fre_repair.odb SPEF=$< TT_LIBS="$(TT_LIBS)" CLOCK_SLEW_TARGET=$(CLOCK_SLEW_LIMIT) \
-	  SWAP_DISTANCE=$(SWAP_DISTANCE) CLOCK_ACTIONS=$@ $(OPENROAD) flow/eco_repair_clocks.tcl,clocks)
+	  SWAP_DISTANCE=$(SWAP_DISTANCE) CLOCK_LONG_LEAF=$(CLOCK_LONG_LEAF) CLOCK_ACTIONS=$@ $(OPENROAD) flow/eco_repair_clocks.tcl,clocks)
 
 $(BUILD)/repair/before/timing_%.txt: $(BUILD)/repair/before/fre_eco.spef flow/corner_timing.tcl constraints/fre_func.sdc constraints/fre_shift.sdc
 	$(call run,STAGE_DIR=$(@D) INPUT=$(BUILD)/eco/fre_eco.odb SPEF=$< MODE=$(word 1,$(subst _, ,$*)) \
@@ -64,7 +67,7 @@ $(BUILD)/repair/repair_summary.txt: $(BUILD)/repair/before/fre_eco.spef $(BUILD)
 	  done; \
 	  printf 'TT     clock sinks over %s ps %4d to %4d\n' $(CLOCK_SLEW_LIMIT) \
 	    $$(awk -v l=$(CLOCK_SLEW_LIMIT) '$$2 + 0 > l' $(BUILD)/repair/before/clock_actions.txt | wc -l) \
-	    $$(grep -c . $(BUILD)/repair/after/clock_actions.list); } > $@.new
+	    $$(awk -v l=$(CLOCK_SLEW_LIMIT) '$$2 + 0 > l' $(BUILD)/repair/after/clock_actions.txt | wc -l); } > $@.new
 	@cat $@.new
 	@awk '$$2 == "slew" && ($$6 + $$11) > 0 { print "FAIL " $$1 " pins still over a limit"; bad = 1 } \
 	  $$3 == "WNS" && $$6 < 0 && $$6 < $$4 { print "FAIL " $$1 " " $$2 " worse"; bad = 1 } \
