@@ -128,11 +128,11 @@ $(BUILD)/eco/fre_eco.odb: $(BUILD)/eco/inputs.sha
 	$(call run,STAGE_DIR=$(@D) INPUT=$(BUILD)/route/fre_route.odb SWAPS=$(@D)/eco_swaps.txt $(OPENROAD) flow/eco_apply.tcl,eco_apply)
 
 # final database, netlist, DEF and SPEF, from the post-route slew repair (mk/eco_repair.mk)
-$(BUILD)/final/inputs.sha: $(BUILD)/repair/fre_repair.odb FORCE
+$(BUILD)/final/inputs.sha: $(BUILD)/hold/fre_hold.odb FORCE
 	$(call stamp,$< flow/load.tcl flow/final.tcl,$(FINAL_VARS))
 
 $(BUILD)/final/fre_final.odb: $(BUILD)/final/inputs.sha
-	$(call run,STAGE_DIR=$(@D) INPUT=$(BUILD)/repair/fre_repair.odb $(OPENROAD) flow/final.tcl,final)
+	$(call run,STAGE_DIR=$(@D) INPUT=$(BUILD)/hold/fre_hold.odb $(OPENROAD) flow/final.tcl,final)
 
 # The layer map and LEF paths of the kit's KLayout technology are written beside the DEF, since the
 # technology finds its LEFs relative to the DEF's folder.

@@ -54,15 +54,40 @@ $(BUILD)/repair/after/timing_%.txt: $(BUILD)/repair/after/fre_repair.spef flow/c
 	$(call run,STAGE_DIR=$(@D) INPUT=$(BUILD)/repair/fre_repair.odb SPEF=$< MODE=$(word 1,$(subst _, ,$*)) \
 	  CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/corner_timing.tcl,timing_$*)
 
-# Before and after, side by side. The stage fails where a pin is still over a limit, where a slack
-# that met now misses, or where one that missed misses by more.
-$(BUILD)/repair/repair_summary.txt: $(BUILD)/repair/before/fre_eco.spef $(BUILD)/repair/after/fre_repair.spef \
+# hold touch-up
+# A repair that moves clock sinks can take a few ps of hold from paths near them. Paths under
+# ECO_HOLD_MARGIN at FF then take slower twins, chosen on the repair's extraction. With no swap the
+# repaired database is taken as it is.
+$(BUILD)/hold/inputs.sha: $(BUILD)/repair/fre_repair.odb $(BUILD)/repair/after/fre_repair.spef FORCE
+	$(call stamp,$< $(BUILD)/repair/after/fre_repair.spef flow/load.tcl flow/eco_hold.tcl flow/eco_apply.tcl \
+	  constraints/fre_func.sdc,ECO_ROUNDS ECO_MARGIN ECO_HOLD_MARGIN SCAN_CORE_CHAINS)
+
+$(BUILD)/hold/fre_hold.odb: $(BUILD)/hold/inputs.sha
+	$(call run,STAGE_DIR=$(@D) INPUT=$(BUILD)/repair/fre_repair.odb SPEF=$(BUILD)/repair/after/fre_repair.spef \
+	  $(OPENROAD) flow/eco_hold.tcl,eco_hold)
+	@grep -E '^(before|after|round [0-9]+: [0-9])' $(@D)/eco_hold.txt
+	@if [ -s $(@D)/eco_hold_swaps.txt ]; then \
+	    STAGE_DIR=$(@D) INPUT=$(BUILD)/repair/fre_repair.odb SWAPS=$(@D)/eco_hold_swaps.txt \
+	      $(OPENROAD) flow/eco_apply.tcl > $(@D)/eco_apply.log 2>&1 || { tail -30 $(@D)/eco_apply.log; exit 1; }; \
+	    mv $(@D)/fre_eco.odb $@; tail -1 $(@D)/eco_apply.log; \
+	  else cp $(BUILD)/repair/fre_repair.odb $@; echo "hold: no swap, the repaired database is kept"; fi
+
+$(BUILD)/hold/fre_hold.spef: $(BUILD)/hold/fre_hold.odb flow/eco_repair_extract.tcl
+	$(call run,INPUT=$< SPEF=$@ $(OPENROAD) flow/eco_repair_extract.tcl,extract)
+
+$(BUILD)/hold/timing_%.txt: $(BUILD)/hold/fre_hold.spef flow/corner_timing.tcl constraints/fre_func.sdc constraints/fre_shift.sdc
+	$(call run,STAGE_DIR=$(@D) INPUT=$(BUILD)/hold/fre_hold.odb SPEF=$< MODE=$(word 1,$(subst _, ,$*)) \
+	  CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/corner_timing.tcl,timing_$*)
+
+# Before the repair and after the hold touch-up, side by side. The stage fails where a pin is still
+# over a limit, where a slack that met now misses, or where one that missed misses by more.
+$(BUILD)/repair/repair_summary.txt: $(BUILD)/repair/before/fre_eco.spef $(BUILD)/hold/fre_hold.spef \
   $(BUILD)/repair/before/clock_actions.list $(BUILD)/repair/after/clock_actions.list \
-  $(addprefix $(BUILD)/repair/before/,$(REPAIR_TIMING)) $(addprefix $(BUILD)/repair/after/,$(REPAIR_TIMING))
-	@{ paste -d' ' $(BUILD)/repair/before/fre_eco.electrical.txt $(BUILD)/repair/after/fre_repair.electrical.txt \
+  $(addprefix $(BUILD)/repair/before/,$(REPAIR_TIMING)) $(addprefix $(BUILD)/hold/,$(REPAIR_TIMING))
+	@{ paste -d' ' $(BUILD)/repair/before/fre_eco.electrical.txt $(BUILD)/hold/fre_hold.electrical.txt \
 	  | awk '{ printf "%-6s slew pins %4d to %4d, capacitance pins %4d to %4d\n", $$1, $$3, $$8, $$5, $$10 }'; \
 	  for name in $(REPAIR_TIMING); do \
-	    paste -d' ' <(grep -E '^(setup|hold)' $(BUILD)/repair/before/$$name) <(grep -E '^(setup|hold)' $(BUILD)/repair/after/$$name) \
+	    paste -d' ' <(grep -E '^(setup|hold)' $(BUILD)/repair/before/$$name) <(grep -E '^(setup|hold)' $(BUILD)/hold/$$name) \
 	    | awk -v case=$$(basename $$name .txt | sed 's/^timing_//') '{ printf "%-10s %-5s WNS %8.1f to %8.1f ps\n", case, $$1, $$4, $$17 }'; \
 	  done; \
 	  printf 'TT     clock sinks over %s ps %4d to %4d\n' $(CLOCK_SLEW_LIMIT) \

@@ -1,0 +1,102 @@
+# Hold touch-up on the repaired database: slower threshold twins on paths that the repair's clock
+# changes left under ECO_HOLD_MARGIN at FF, in both modes. As in the timing ECO, this session only
+# chooses the swaps, and flow/eco_apply.tcl makes them on the repaired database.
+set load_corners {SS FF}
+source $::env(FLOW_DIR)/load.tcl
+source /opt/signoff/sdc.tcl
+set out $::env(STAGE_DIR)
+
+foreach corner $load_corners {
+  read_spef -corner $corner $::env(SPEF)
+}
+set ::clock_tree_built 1
+read_sdc constraints/fre_func.sdc
+set_propagated_clock [all_clocks]
+foreach corner $load_corners {
+  read_spef -corner $corner $::env(SPEF)
+}
+
+# shift mode
+# The scan paths from flop to flop are timed in the functional mode too. The scan inputs get the
+# shift mode's hold check here, a minimum input delay of 0 against the mean register latency, and
+# the scan enable is left free, as in the clock-tree stage's hold repair.
+unset_case_analysis [get_ports scan_en]
+unset_path_exceptions -hold -from [get_ports scan_in*]
+set core_scan_in {}
+for {set bit 0} {$bit < $::env(SCAN_CORE_CHAINS)} {incr bit} {
+  lappend core_scan_in [get_ports "scan_in\[$bit\]"]
+}
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 $core_scan_in
+set_input_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports "scan_in\[$::env(SCAN_CORE_CHAINS)\]"]
+
+proc worst {side} {
+  return [format "%.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd $side]]]
+}
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+set report [open $out/eco_hold.txt w]
+puts $report "before: setup [worst max], hold [worst min]"
+
+# A data cell on a path under the margin takes its slower twin (SLVT to LVT, LVT to RVT). A swap is
+# kept only where the path's hold improves and setup stays above ECO_MARGIN, or gets no worse.
+array set slower {SL L L R}
+set swaps {}
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  set paths [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) -group_path_count 200 \
+    -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    break
+  }
+  set candidates {}
+  foreach path $paths {
+    set endpoint [get_full_name [[$path path] pin]]
+    foreach pin [[$path path] pins] {
+      set db_pin [sta::sta_to_db_pin $pin]
+      if {$db_pin ne "NULL" && [$db_pin isOutputSignal] && [lsearch -exact $candidates [$db_pin getInst]] < 0} {
+        lappend candidates [$db_pin getInst] $endpoint
+      }
+    }
+  }
+  set count 0
+  foreach {inst endpoint} $candidates {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $name -> base vt] || [$inst isDoNotTouch] || [drives_clock $inst]} {
+      continue
+    }
+    set pin [get_pins $endpoint]
+    set hold_before [get_property $pin slack_min]
+    set setup_before [sta::worst_slack_cmd max]
+    if {$hold_before >= $::env(ECO_HOLD_MARGIN) || ![$inst swapMaster [[ord::get_db] findMaster ${base}$slower($vt)]]} {
+      continue
+    }
+    set setup_after [sta::worst_slack_cmd max]
+    if {[get_property $pin slack_min] <= $hold_before
+        || ($setup_after < $setup_before && $setup_after < [sta::time_ui_sta $::env(ECO_MARGIN)])} {
+      $inst swapMaster [[ord::get_db] findMaster $name]
+      puts $report "round $round: [$inst getName] kept as $name, no gain in hold or a loss in setup"
+      continue
+    }
+    puts $report "round $round: [$inst getName] $name to ${base}$slower($vt) for $endpoint"
+    lappend swaps [$inst getName] ${base}$slower($vt) $name
+    incr count
+  }
+  puts $report "round $round: [llength $paths] endpoints under $::env(ECO_HOLD_MARGIN) ps, $count cells swapped, hold [worst min]"
+  if {$count == 0} {
+    break
+  }
+}
+puts $report "after: setup [worst max], hold [worst min], [expr {[llength $swaps] / 3}] cells swapped"
+close $report
+
+set list [open $out/eco_hold_swaps.txt w]
+foreach {name master old} $swaps {
+  puts $list "$name $master $old"
+}
+close $list
