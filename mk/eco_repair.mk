@@ -56,16 +56,20 @@ $(BUILD)/repair/after/timing_%.txt: $(BUILD)/repair/after/fre_repair.spef flow/c
 
 # hold touch-up
 # A repair that moves clock sinks can take a few ps of hold from paths near them. Paths under
-# ECO_HOLD_MARGIN at FF then take slower twins, chosen on the repair's extraction. With no swap the
-# repaired database is taken as it is.
+# ECO_HOLD_MARGIN at FF then take slower twins, chosen on the repair's extraction. With no swap, or
+# with HOLD_TOUCH_UP off, the repaired database is taken as it is. A0 and A1 were released without
+# the touch-up and keep that.
+HOLD_TOUCH_UP := 0
+
 $(BUILD)/hold/inputs.sha: $(BUILD)/repair/fre_repair.odb $(BUILD)/repair/after/fre_repair.spef FORCE
 	$(call stamp,$< $(BUILD)/repair/after/fre_repair.spef flow/load.tcl flow/eco_hold.tcl flow/eco_apply.tcl \
-	  constraints/fre_func.sdc,ECO_ROUNDS ECO_MARGIN ECO_HOLD_MARGIN SCAN_CORE_CHAINS)
+	  constraints/fre_func.sdc,HOLD_TOUCH_UP ECO_ROUNDS ECO_MARGIN ECO_HOLD_MARGIN SCAN_CORE_CHAINS)
 
 $(BUILD)/hold/fre_hold.odb: $(BUILD)/hold/inputs.sha
-	$(call run,STAGE_DIR=$(@D) INPUT=$(BUILD)/repair/fre_repair.odb SPEF=$(BUILD)/repair/after/fre_repair.spef \
-	  $(OPENROAD) flow/eco_hold.tcl,eco_hold)
-	@grep -E '^(before|after|round [0-9]+: [0-9])' $(@D)/eco_hold.txt
+	@rm -f $(@D)/eco_hold_swaps.txt
+	$(if $(filter 1,$(HOLD_TOUCH_UP)),$(call run,STAGE_DIR=$(@D) INPUT=$(BUILD)/repair/fre_repair.odb \
+	  SPEF=$(BUILD)/repair/after/fre_repair.spef $(OPENROAD) flow/eco_hold.tcl,eco_hold))
+	$(if $(filter 1,$(HOLD_TOUCH_UP)),@grep -E '^(before|after|round [0-9]+: [0-9])' $(@D)/eco_hold.txt)
 	@if [ -s $(@D)/eco_hold_swaps.txt ]; then \
 	    STAGE_DIR=$(@D) INPUT=$(BUILD)/repair/fre_repair.odb SWAPS=$(@D)/eco_hold_swaps.txt \
 	      $(OPENROAD) flow/eco_apply.tcl > $(@D)/eco_apply.log 2>&1 || { tail -30 $(@D)/eco_apply.log; exit 1; }; \
