@@ -1,4 +1,5 @@
-# Hold touch-up on the repaired database: slower threshold twins on paths that the repair's clock
+# Touch-up on the repaired database: faster threshold twins on the clock cells of SRAM pins whose
+# advance at FF lies under the plan's window, then slower twins on paths that the repair's clock
 # changes left under ECO_HOLD_MARGIN at FF, in both modes. As in the timing ECO, this session only
 # chooses the swaps, and flow/eco_apply.tcl makes them on the repaired database.
 set load_corners {SS FF}
@@ -43,11 +44,126 @@ proc drives_clock {inst} {
 
 set report [open $out/eco_hold.txt w]
 puts $report "before: setup [worst max], hold [worst min]"
+set swaps {}
+
+# SRAM clock advance
+# The repair's extraction can leave a port group's pins later than the clock tree placed them (merge
+# unit 2 of B0 at 42 ps at FF, run p15). The clock cells that serve only such pins (leaf buffers,
+# port gate, split and delay buffers) take their faster twins, one threshold a round, while the
+# advance at FF stays under SRAM_ADVANCE_MIN plus ECO_HOLD_MARGIN and setup keeps its margin.
+source $::env(FLOW_DIR)/clock_procs.tcl
+proc sram_advances {} {
+  set leaves [leaf_latencies]
+  set found [dict create]
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(SRAM)} {
+      continue
+    }
+    foreach pin {rclk wclk} {
+      foreach corner {SS FF} {
+        set latency [pin_latency "[sta_name $inst]/$pin" $corner]
+        dict set found [$inst findITerm $pin] $corner [expr {[mean [dict get $leaves core_clk,$corner]] - $latency}]
+      }
+    }
+  }
+  return $found
+}
+
+# SRAM clock pins below a cell, through buffers and gates
+proc sram_pins_below {inst} {
+  set pins {}
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach sink [[$output getNet] getITerms] {
+      if {![$sink isInputSignal]} {
+        continue
+      }
+      set master [[$sink getInst] getMaster]
+      if {[$master getName] eq $::env(SRAM)} {
+        lappend pins $sink
+      } elseif {[regexp {^(BUF|ICG)} [$master getName]] && [[$sink getMTerm] getName] in {A CLK}} {
+        lappend pins {*}[sram_pins_below [$sink getInst]]
+      } else {
+        lappend pins $sink
+      }
+    }
+  }
+  return $pins
+}
+
+array set faster {R L L SL}
+set target [expr {$::env(SRAM_ADVANCE_MIN) + $::env(ECO_HOLD_MARGIN)}]
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  set advances [sram_advances]
+  set late [dict filter $advances script {pin corners} {expr {[dict get $corners FF] < $target}}]
+  if {[dict size $late] == 0} {
+    break
+  }
+  # every clock cell above a late pin that serves late pins alone
+  set cells {}
+  dict for {pin corners} $late {
+    set net [$pin getNet]
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+      set cell [[$net getFirstOutput] getInst]
+      if {![regexp {^(BUF|ICG)} [[$cell getMaster] getName]]} {
+        break
+      }
+      set below [sram_pins_below $cell]
+      if {[llength [lmap sink $below {expr {[dict exists $late $sink] ? [continue] : $sink}}]] > 0} {
+        break
+      }
+      if {[lsearch -exact $cells $cell] < 0} {
+        lappend cells $cell
+      }
+      set input [$cell findITerm A]
+      if {$input eq "NULL"} {
+        set input [$cell findITerm CLK]
+      }
+      set net [$input getNet]
+    }
+  }
+  set count 0
+  set setup_before [sta::worst_slack_cmd max]
+  set changed {}
+  foreach cell $cells {
+    set name [[$cell getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> base vt]} {
+      continue
+    }
+    set twin [[ord::get_db] findMaster ${base}$faster($vt)]
+    if {$twin eq "NULL" || ![$cell swapMaster $twin]} {
+      continue
+    }
+    lappend changed $cell $name ${base}$faster($vt)
+  }
+  set setup_after [sta::worst_slack_cmd max]
+  if {[llength $changed] == 0 || ($setup_after < $setup_before && $setup_after < [sta::time_ui_sta $::env(ECO_MARGIN)])} {
+    foreach {cell name new} $changed {
+      $cell swapMaster [[ord::get_db] findMaster $name]
+    }
+    puts $report "advance round $round: [dict size $late] pins under $target ps at FF, no swap kept"
+    break
+  }
+  foreach {cell name new} $changed {
+    puts $report "advance round $round: [$cell getName] $name to $new"
+    lappend swaps [$cell getName] $new $name
+  }
+  set values [lmap {pin corners} [sram_advances] {dict get $corners FF}]
+  puts $report [format "advance round %d: %d pins under %.0f ps at FF, %d clock cells swapped, advance at FF now %.1f to %.1f ps" \
+    $round [dict size $late] $target [expr {[llength $changed] / 3}] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+set values [sram_advances]
+foreach corner {SS FF} {
+  set list [lmap {pin corners} $values {dict get $corners $corner}]
+  puts $report [format "advance at %s: %.1f to %.1f ps over %d pins" $corner [tcl::mathfunc::min {*}$list] \
+    [tcl::mathfunc::max {*}$list] [llength $list]]
+}
 
 # A data cell on a path under the margin takes its slower twin (SLVT to LVT, LVT to RVT). A swap is
 # kept only where the path's hold improves and setup stays above ECO_MARGIN, or gets no worse.
 array set slower {SL L L R}
-set swaps {}
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set paths [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) -group_path_count 200 \
     -endpoint_path_count 1]

@@ -60,15 +60,18 @@ $(BUILD)/repair/after/timing_%.txt: $(BUILD)/repair/after/fre_repair.spef flow/c
 # with HOLD_TOUCH_UP off, the repaired database is taken as it is. A0 and A1 were released without
 # the touch-up and keep that.
 HOLD_TOUCH_UP := 0
+# the plan's window for the SRAM clock advance, lower edge
+SRAM_ADVANCE_MIN := 50
 
 $(BUILD)/hold/inputs.sha: $(BUILD)/repair/fre_repair.odb $(BUILD)/repair/after/fre_repair.spef FORCE
 	$(call stamp,$< $(BUILD)/repair/after/fre_repair.spef flow/load.tcl flow/eco_hold.tcl flow/eco_apply.tcl \
-	  constraints/fre_func.sdc,HOLD_TOUCH_UP ECO_ROUNDS ECO_MARGIN ECO_HOLD_MARGIN SCAN_CORE_CHAINS)
+	  flow/clock_procs.tcl constraints/fre_func.sdc,HOLD_TOUCH_UP SRAM_ADVANCE_MIN ECO_ROUNDS ECO_MARGIN ECO_HOLD_MARGIN \
+	  SCAN_CORE_CHAINS)
 
 $(BUILD)/hold/fre_hold.odb: $(BUILD)/hold/inputs.sha
 	@rm -f $(@D)/eco_hold_swaps.txt
 	$(if $(filter 1,$(HOLD_TOUCH_UP)),$(call run,STAGE_DIR=$(@D) INPUT=$(BUILD)/repair/fre_repair.odb \
-	  SPEF=$(BUILD)/repair/after/fre_repair.spef $(OPENROAD) flow/eco_hold.tcl,eco_hold))
+	  SPEF=$(BUILD)/repair/after/fre_repair.spef SRAM_ADVANCE_MIN=$(SRAM_ADVANCE_MIN) $(OPENROAD) flow/eco_hold.tcl,eco_hold))
 	$(if $(filter 1,$(HOLD_TOUCH_UP)),@grep -E '^(before|after|round [0-9]+: [0-9])' $(@D)/eco_hold.txt)
 	@if [ -s $(@D)/eco_hold_swaps.txt ]; then \
 	    STAGE_DIR=$(@D) INPUT=$(BUILD)/repair/fre_repair.odb SWAPS=$(@D)/eco_hold_swaps.txt \
