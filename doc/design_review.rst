@@ -184,6 +184,9 @@ wrong records or hangs, and medium where it loses data only in a corner of its u
        gated pin a leaf buffer and sized the gates to ``ICGx4``: 86.9 to 115.1 ps
        at SS, 59.0 to 71.6 ps at FF, enables +19.8 ps at the clock tree. In run
        p14 the enables keep +34.5 ps at SS on the final database and sign-off's
-       slew and capacitance checks pass. The clock pins of merge unit 2's four
-       port gates read 72.8 to 79.7 ps of clock slew at TT in the project's repair
-       check (limit 60), which stays open with B0's clock slew.
+       slew and capacitance checks pass. On the extracted database of run p14 merge
+       unit 2's SRAM pins kept as little as 39.9 ps of advance at FF, and the clock
+       pins of its four port gates read 72.8 to 79.7 ps of clock slew at TT. Run
+       p15 split the long leaves after the route and took the clock cells of those
+       pins one threshold faster: 80.3 to 115.7 ps at SS and 51.1 to 71.8 ps at FF
+       on the final database, every clock pin under 60 ps, and sign-off passes.

@@ -248,21 +248,20 @@ A0's place on the chip with no change at the top. What changes inside:
   shift.
 - ``core_clk`` still enters through one port buffer, so the pin's load stays as in
   A0 (1.99 fF in B0's SS model). The latencies inside move, and B0's timing models
-  give them. In run p14 the register leaves sit at a mean of 401.6 ps at SS, with
-  the SRAM pins 86.9 to 115.1 ps ahead of them (59.0 to 71.6 ps at FF).
-- Power falls. Sign-off reads 161.13 mW for B0's full-load window (run p14) against
-  A0's 211.08 mW: 37.00 mW of cells, 74.13 mW of the SRAM view and the
-  specification's 50.0 mW. The project's idle script (TT) gives B0 4.51 mW of cells
+  give them. On the final database of run p15 the register leaves sit at a mean of
+  389.3 ps at SS and 227.6 ps at FF (extracted), with the SRAM pins 80.3 to 115.7 ps
+  ahead of them at SS and 51.1 to 71.8 ps at FF.
+- Power falls. Sign-off reads 161.28 mW for B0's full-load window (run p15) against
+  A0's 211.08 mW: 37.14 mW of cells, 74.13 mW of the SRAM view and the
+  specification's 50.0 mW. The project's idle script (TT) gives B0 4.66 mW of cells
   and 2.58 mW of the SRAM view in an idle window, against A0's 5.10 and 123.63 mW,
-  so the idle block draws about 7.1 mW, or 57.1 mW with the specification's 2.5 mW
+  so the idle block draws about 7.2 mW, or 57.2 mW with the specification's 2.5 mW
   per SRAM (A0: 178.7 mW). Every SRAM figure rests on the view's typical-only
   model and is an estimate.
 
 B0's hand-off views are written by ``make handoff HANDOFF_DESIGN=fre_b0`` from its
-final database of run p14, and each is read back and checked. B0 is not signed
-off: six register clock pins of one salt word leaf have 74.4 ps of clock slew at TT
-against 60 ps (``signoff/pending``), so the views are for floorplanning and early
-chip timing, not for tape-out.
+final database of run p15, and each is read back and checked. B0 is signed off in
+release 1.2 (whole sign-off and ``--release``).
 
 Open items
 ----------

@@ -546,6 +546,19 @@ at FF as well as at SS. A0's tree kept it at FF with little to spare (51.7 ps in
 run p7), and the gate and leaf buffer add a delay that differs between the
 corners.
 
+The routed wire can be slower than the tree builder's estimate, which uses M5's
+resistance. On B0's extracted database of run p14 one salt word leaf gave six flops
+74.4 ps of clock slew at TT (limit 60), and merge unit 2's SRAM pins lay as little as
+39.9 ps ahead of the mean register latency at FF. Two steps after the detailed route
+mend this on B0. The repair stage splits a leaf whose far sinks are over 58 ps at
+TT: those sinks get a buffer of the leaf buffer's master beside them, fed from the
+leaf buffer's input behind delay buffers that keep their arrival at SS. A touch-up
+after it then takes the clock cells that serve only SRAM pins under 55 ps of advance
+at FF one threshold faster, and gives the data cells of paths left under 5 ps of
+hold their slower twins. In run p15 that put every clock sink under 60 ps at TT and
+the advance at 80.3 to 115.7 ps at SS and 51.1 to 71.8 ps at FF on the final
+database. A0 and A1 keep the repair and the database they were released with.
+
 The gate and its leaf buffer take about 110 ps at SS, so the gate's clock pin sees
 the edge about 200 ps ahead of the mean register edge that launches its enable (194
 to 208 ps against a mean of 401.6 ps in run p12). The plan's budget at SS, made

@@ -46,7 +46,7 @@ fre_b0,bench_idle_start_ns,20490.6
 fre_b0,bench_load_end_ns,18337
 fre_b0,bench_load_start_ns,7669.85
 fre_b0,bench_workload_epochs,4
-fre_b0,cell_area_um2,11034.3
+fre_b0,cell_area_um2,11040.4
 fre_b0,core_area_um2,30300.3
 fre_b0,die_area_um2,31853
 fre_b0,excepted_endpoints,552
@@ -54,8 +54,8 @@ fre_b0,exceptions,18
 fre_b0,hold_slack_ns,0.005159
 fre_b0,max_delays_ns,0.8889
 fre_b0,period_ns,0.8889
-fre_b0,power_mw,161.133
-fre_b0,setup_slack_ns,0.008399
+fre_b0,power_mw,161.299
+fre_b0,setup_slack_ns,0.008291
 fre_b0,synth_cells,57916
 fre_b0,timed_endpoints,56468
-fre_b0,wire_length_um,542901
+fre_b0,wire_length_um,542699
