@@ -159,3 +159,23 @@ rest on its typical-only Liberty view and are estimates.
      - 67,118
      - 11,034 cells
      - `p14_b0_eco_and_signoff.rst`, ``img/p14_b0_floorplan.png``
+   * - p15
+     - B0's long clock leaves split in the repair, touch-up for hold and SRAM advance, whole sign-off PASS, ``--release``, own checks, hand-off
+     - +8.3 (B0, sign-off)
+     - 0
+     - +5.2 (B0, FF, sign-off)
+     - 0
+     - 0 (B0 router)
+     - 67,142
+     - 11,040 cells
+     - `p15_b0_clock_leaves.rst`, ``img/p15_b0_floorplan.png``
+   * - p16
+     - clean build of A0 and A1 from a fresh clone (commit b5fc26e): both whole sign-off runs PASS with release 1.1's figures, own checks and hand-off pass
+     - +7.1 (A0 final)
+     - 0
+     - +8.1 (A0, FF)
+     - 0
+     - 0 (A0 router)
+     - 67,182
+     - 11,033 cells
+     - `p16_clean_build_a0_a1.rst`

@@ -144,9 +144,24 @@ load, 9.40% (limit 15%), with 2.58 mW of the SRAM view left out. ``b0-gates``,
 ``b0-gates-cases`` and ``b0-formal`` read only the sources, which did not change
 since run p14, and were not run again. ``make handoff HANDOFF_DESIGN=fre_b0`` wrote
 every view from the new final database, and each check passes and rejects its
-broken view. The picture is ``img/p15_b0_floorplan.png``. Sign-off's DRC on three
-more draws was run on run p14's GDS, not on this one; this database differs from it
-by 24 clock buffers, their routes and 24 threshold swaps.
+broken view. The picture is ``img/p15_b0_floorplan.png``.
+
+Sign-off's DRC check alone (``--only drc``, ``-j 4``) on the new GDS with seeds 21
+to 23 passed its three items in each draw, with no marker in a rule that sign-off
+judges. The database differs from run p14's by 24 clock buffers, their routes and
+24 threshold swaps, and the markers moved by no more than six a draw, all in rules
+that sign-off does not judge:
+
+=====  ======================  ======================================================
+Seed   Total (p14)             Rules that changed, p15 (p14)
+=====  ======================  ======================================================
+21     44,803 (44,797)         M4.S.5 637 (635), V5.M6.AUX.2 2,919 (2,915)
+22     44,845 (44,843)         M4.S.5 743 (741), M5.S.5 50 (52), V5.M6.AUX.2 2,731
+                               (2,729)
+23     45,743 (45,741)         M4.S.5 805 (801), M5.S.5 82 (84)
+=====  ======================  ======================================================
+
+So the comparison with A0's windows in run p14's record stands.
 
 Not run
 -------
