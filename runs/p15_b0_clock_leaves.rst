@@ -69,7 +69,7 @@ only such pins take their faster twins::
 
 The 22 clock cells are merge unit 2's twelve SRAM leaf buffers (LVT to SLVT), its
 four port gates (RVT to LVT) and the two split buffers with their four delay buffers
-(LVT to SLVT). The second round found no faster twin to take. A scratch session on
+(LVT to SLVT). The second round kept no swap. A scratch session on
 the final database read the advance again: 80.3 to 115.7 ps at SS and 51.1 to 71.8
 ps at FF over the 40 pins. The repair check then reads:
 
