@@ -347,14 +347,19 @@ revisions-b0: b0-final b0-synth
 signoff:
 	@mkdir -p build; rm -f build/signoff_failed.txt
 	@$(MAKE) --no-print-directory -k -j 2 --output-sync=recurse revisions || echo "revisions" >> build/signoff_failed.txt
-	-$(MAKE) --no-print-directory -j 2 --output-sync=recurse signoff-checks signoff-runs
-	@for design in fre fre_a1 fre_b0; do \
-	    $(MAKE) --no-print-directory handoff HANDOFF_DESIGN=$$design || echo "handoff-$$design" >> build/signoff_failed.txt; \
-	  done
+	-$(MAKE) --no-print-directory -j 4 --output-sync=recurse signoff-checks $(addprefix signoff-run-,$(SIGNOFF_DESIGNS))
+	-$(MAKE) --no-print-directory -j 3 --output-sync=recurse $(addprefix signoff-handoff-,$(SIGNOFF_DESIGNS))
 	@if [ -s build/signoff_failed.txt ]; then echo "failed: $$(tr '\n' ' ' < build/signoff_failed.txt)"; exit 1; fi
 
-# The own checks and the command's runs read only the final databases, so they run side by side.
-.PHONY: signoff-checks signoff-runs
+# The own checks, the command's runs and the hand-off views read only the final databases, so they
+# run side by side: the three runs at SIGNOFF_CORES each, beside the own checks in series.
+SIGNOFF_DESIGNS := fre fre_a1 fre_b0
+SIGNOFF_CORES := 4
+SIGNOFF_CONFIG_fre = $(SIGNOFF_CONFIG)
+SIGNOFF_CONFIG_fre_a1 = $(SIGNOFF_A1_CONFIG)
+SIGNOFF_CONFIG_fre_b0 = $(SIGNOFF_B0_CONFIG)
+.PHONY: signoff-checks signoff-runs $(addprefix signoff-run-,$(SIGNOFF_DESIGNS)) \
+  $(addprefix signoff-handoff-,$(SIGNOFF_DESIGNS))
 signoff-checks:
 	@for target in $(OWN_CHECKS) $(A1_OWN_CHECKS) $(B0_OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$target || echo "$$target" >> build/signoff_failed.txt; \
@@ -363,10 +368,12 @@ signoff-checks:
 	    $(MAKE) --no-print-directory $$target PICTURE_RUN=signoff || echo "$$target" >> build/signoff_failed.txt; \
 	  done
 
-signoff-runs:
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/fre || echo "signoff-fre" >> build/signoff_failed.txt
-	signoff run $(SIGNOFF_A1_CONFIG) --out build/signoff/fre_a1 || echo "signoff-fre_a1" >> build/signoff_failed.txt
-	signoff run $(SIGNOFF_B0_CONFIG) --out build/signoff/fre_b0 || echo "signoff-fre_b0" >> build/signoff_failed.txt
+signoff-runs: $(addprefix signoff-run-,$(SIGNOFF_DESIGNS))
+$(addprefix signoff-run-,$(SIGNOFF_DESIGNS)): signoff-run-%:
+	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_CONFIG_$*) --out build/signoff/$* || echo "signoff-$*" >> build/signoff_failed.txt
+
+$(addprefix signoff-handoff-,$(SIGNOFF_DESIGNS)): signoff-handoff-%:
+	@$(MAKE) --no-print-directory handoff HANDOFF_DESIGN=$* || echo "handoff-$*" >> build/signoff_failed.txt
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model/tests
