@@ -183,16 +183,23 @@ check-cases:
 # targets that sign-off does not measure, on a database's summary and the clock tree report
 TARGETS_DB ?= $(BUILD)/final/fre_final.odb
 
-targets: $(TARGETS_DB) $(BUILD)/cts/fre_cts.odb targets-cases
+targets: $(TARGETS_DB) $(BUILD)/cts/fre_cts.odb $(foreach corner,SS FF,$(BUILD)/final/sram_advance_$(corner).txt) targets-cases
 	@mkdir -p $(BUILD)/targets
 	INPUT=$(TARGETS_DB) OUT=$(BUILD)/targets/summary.json $(OPENROAD) flow/target_summary.tcl > $(BUILD)/targets/summary.log 2>&1 \
 	  || { tail -20 $(BUILD)/targets/summary.log; exit 1; }
 	python3 flow/targets.py $(BUILD)/targets/summary.json --floorplan $(BUILD)/floorplan/fre_floorplan.json \
-	  --clock-tree $(BUILD)/cts/clock_tree.txt
+	  --clock-tree $(BUILD)/cts/clock_tree.txt \
+	  $(foreach corner,SS FF,--routed-advance $(BUILD)/final/sram_advance_$(corner).txt)
+
+# The clock tree stage's advance rests on placement parasitics, and the routed tree can lie later.
+$(BUILD)/final/sram_advance_%.txt: $(BUILD)/final/fre_final.odb flow/sram_advance.tcl flow/clock_procs.tcl constraints/fre_func.sdc
+	$(call run,INPUT=$< SPEF=$(BUILD)/final/fre_final.spef CORNER=$* OUT=$@ $(OPENROAD) flow/sram_advance.tcl,sram_advance_$*)
+	@grep '^advance at' $@
 
 # A good case must pass, and each bad case must fail on its own check alone.
+ROUTED_CASES := --routed-advance tests/cases/targets_routed_SS.txt --routed-advance tests/cases/targets_routed_FF.txt
 define targets_case
-	@if python3 flow/targets.py $(2) --clock-tree $(3) > $(BUILD)/targets/$(1).log 2>&1; then \
+	@if python3 flow/targets.py $(2) --clock-tree $(3) $(5) > $(BUILD)/targets/$(1).log 2>&1; then \
 	  echo "targets.py passed $(1)"; exit 1; fi
 	@grep -q '^FAIL $(4) ' $(BUILD)/targets/$(1).log && test $$(grep -c '^FAIL' $(BUILD)/targets/$(1).log) -eq 1 \
 	  || { cat $(BUILD)/targets/$(1).log; exit 1; }
@@ -202,7 +209,7 @@ endef
 targets-cases:
 	@mkdir -p $(BUILD)/targets
 	@python3 flow/targets.py tests/cases/targets_summary.json --clock-tree tests/cases/targets_clock_tree.txt \
-	  > $(BUILD)/targets/good.log 2>&1 || { cat $(BUILD)/targets/good.log; exit 1; }
+	  $(ROUTED_CASES) > $(BUILD)/targets/good.log 2>&1 || { cat $(BUILD)/targets/good.log; exit 1; }
 	@echo "targets.py passes tests/cases/targets_summary.json"
 	$(call targets_case,slvt_40,tests/cases/targets_slvt_40.json,tests/cases/targets_clock_tree.txt,slvt)
 	$(call targets_case,cells_over,tests/cases/targets_cells_over.json,tests/cases/targets_clock_tree.txt,cells)
@@ -210,6 +217,10 @@ targets-cases:
 	$(call targets_case,aspect_1_2,tests/cases/targets_aspect_1_2.json,tests/cases/targets_clock_tree.txt,aspect)
 	$(call targets_case,sram_advance_30,tests/cases/targets_summary.json,tests/cases/targets_sram_advance_30.txt,sram_advance_SS)
 	$(call targets_case,no_ff_latency,tests/cases/targets_summary.json,tests/cases/targets_no_ff_latency.txt,sram_advance_FF)
+	$(call targets_case,routed_ff_37,tests/cases/targets_summary.json,tests/cases/targets_clock_tree.txt,sram_advance_routed_FF,\
+	  --routed-advance tests/cases/targets_routed_SS.txt --routed-advance tests/cases/targets_routed_FF_37.txt)
+	$(call targets_case,routed_ss_only,tests/cases/targets_summary.json,tests/cases/targets_clock_tree.txt,sram_advance_routed_FF,\
+	  --routed-advance tests/cases/targets_routed_SS.txt)
 
 # four-state run of the RTL in Icarus, and the run without a core reset that it must reject
 # Icarus says sorry for the specify blocks of the kit's set/reset flop model, which the design does not use.

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Holds a database's summary and the clock tree report to the targets that sign-off does not measure."""
+"""Holds a database's summary, the clock tree report and the routed SRAM advance to the targets that sign-off
+does not measure."""
 
 import argparse
 import functools
@@ -158,12 +159,12 @@ def read_clock_tree(path):
     return latencies, rows, summaries
 
 
-def check_advance(clock_tree, corner):
+def check_advance(clock_tree, corner, source="the clock tree report"):
     latencies, rows, summaries = clock_tree
     if ("core_clk", corner) not in latencies:
-        raise Missing(f"no core_clk register latency at {corner} in the clock tree report")
+        raise Missing(f"no core_clk register latency at {corner} in {source}")
     if corner not in summaries:
-        raise Missing(f"no SRAM advance summary at {corner} in the clock tree report")
+        raise Missing(f"no SRAM advance summary at {corner} in {source}")
     low, high, pins = summaries[corner]
     corner_rows = [row for row in rows if row[1] == corner]
     line = (f"{low:.1f} to {high:.1f} ps over {pins} SRAM clock pins, ahead of the mean register latency of "
@@ -188,6 +189,8 @@ def main():
     parser.add_argument("summary", type=Path,
                         help="JSON of flow/summary.tcl or flow/target_summary.tcl for a placed or final database")
     parser.add_argument("--clock-tree", type=Path, required=True, help="clock_tree.txt of the clock tree stage")
+    parser.add_argument("--routed-advance", type=Path, action="append", default=[],
+                        help="report of flow/sram_advance.tcl on the final database, one per corner")
     parser.add_argument("--floorplan", type=Path,
                         help="JSON of flow/summary.tcl at the floorplan, if the summary does not hold it")
     parser.add_argument("--limits", type=Path, default=Path("signoff/fre.limits.toml"), help="locked limits")
@@ -219,6 +222,26 @@ def main():
     def clock_tree():
         return read_clock_tree(args.clock_tree)
 
+    # The routed reports are checked only where given, one corner each.
+    @functools.cache
+    def routed():
+        found = {}
+        for path in args.routed_advance:
+            report = read_clock_tree(path)
+            if len(report[2]) != 1:
+                raise Missing(f"{path} holds {len(report[2])} advance summaries, not one")
+            corner = next(iter(report[2]))
+            if corner in found:
+                raise Missing(f"two routed advance reports at {corner}")
+            found[corner] = (report, path)
+        return found
+
+    def check_routed(corner):
+        if corner not in routed():
+            raise Missing(f"no routed advance report at {corner}")
+        report, path = routed()[corner]
+        return check_advance(report, corner, str(path))
+
     @functools.cache
     def ceiling():
         try:
@@ -235,6 +258,8 @@ def main():
         ("slvt", lambda: check_slvt(summary())),
         ("cells", lambda: check_cells(summary(), ceiling())),
     ] + [(f"sram_advance_{corner}", lambda corner=corner: check_advance(clock_tree(), corner)) for corner in CORNERS]
+    if args.routed_advance:
+        checks += [(f"sram_advance_routed_{corner}", lambda corner=corner: check_routed(corner)) for corner in CORNERS]
 
     try:
         print(f"report utilisation {report_utilisation(start())}")
