@@ -542,9 +542,13 @@ the sized gate the advance is 86.9 to 115.1 ps at SS and 59.0 to 71.6 ps at FF a
 the clock tree.
 
 The macro pins must keep the advance of 50 to 150 ps on the mean register latency
-at FF as well as at SS. A0's tree kept it at FF with little to spare (51.7 ps in
-run p7), and the gate and leaf buffer add a delay that differs between the
-corners.
+at FF as well as at SS. A0's tree kept it at FF with little to spare at the clock
+tree (51.7 ps in run p7), and the gate and leaf buffer add a delay that differs
+between the corners. ``make targets`` judges the advance twice: at the clock tree,
+on placement parasitics, and on the final database with its extracted parasitics,
+one corner a session (``flow/sram_advance.tcl``). On the final database A0's pins
+lie 37.0 to 71.1 ps ahead at FF, under the window, so A0's ``make targets`` fails
+and the miss is listed in ``signoff/pending``.
 
 The routed wire can be slower than the tree builder's estimate, which uses M5's
 resistance. On B0's extracted database of run p14 one salt word leaf gave six flops
