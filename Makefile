@@ -359,11 +359,13 @@ signoff:
 	@mkdir -p build; rm -f build/signoff_failed.txt
 	@$(MAKE) --no-print-directory -k -j 2 --output-sync=recurse revisions || echo "revisions" >> build/signoff_failed.txt
 	-$(MAKE) --no-print-directory -j 4 --output-sync=recurse signoff-checks $(addprefix signoff-run-,$(SIGNOFF_DESIGNS))
-	-$(MAKE) --no-print-directory -j 3 --output-sync=recurse $(addprefix signoff-handoff-,$(SIGNOFF_DESIGNS))
+	-$(MAKE) --no-print-directory $(addprefix signoff-handoff-,$(SIGNOFF_DESIGNS))
 	@if [ -s build/signoff_failed.txt ]; then echo "failed: $$(tr '\n' ' ' < build/signoff_failed.txt)"; exit 1; fi
 
-# The own checks, the command's runs and the hand-off views read only the final databases, so they
-# run side by side: the three runs at SIGNOFF_CORES each, beside the own checks in series.
+# The own checks and the command's runs read only the final databases, so they run side by side: the
+# three runs at SIGNOFF_CORES each, beside the own checks in series. The own checks and the hand-off
+# views stay in series, because two makes on one build folder race on its stage stamps (run p17 lost
+# A1's hand-off to that).
 SIGNOFF_DESIGNS := fre fre_a1 fre_b0
 SIGNOFF_CORES := 4
 SIGNOFF_CONFIG_fre = $(SIGNOFF_CONFIG)
