@@ -179,3 +179,13 @@ rest on its typical-only Liberty view and are estimates.
      - 67,182
      - 11,033 cells
      - `p16_clean_build_a0_a1.rst`
+   * - p17
+     - one clean ``make signoff`` of A0, A1 and B0 (commit 06dbbe2): three whole sign-off runs PASS with every recorded figure, own checks pass, A1's hand-off lost to a make race and run again; routed SRAM advance judged after it (A0 37.0 ps at FF, listed)
+     - +7.1 (A0), +8.3 (B0)
+     - 0
+     - +5.2 (B0, FF)
+     - 0
+     - 0 (routers)
+     - 67,182 (A0), 67,142 (B0)
+     - 11,040 cells (B0)
+     - `p17_clean_build_three.rst`, ``img/p17_b0_floorplan.png``
