@@ -636,3 +636,106 @@ high side in two places. About one descriptor in 32 of the workload is a mirrore
 copy, which B0 does not count, so the encoding set and filter draw about 2 mW less
 than the table gives. The cells keep run p6's figure, although the leaf buffers now
 switch only when their gate is open.
+
+The C0 derivative
+-----------------
+
+C0 is B0 in a smaller outline, level ``fre_c0`` (sign-off configuration
+``signoff/fre_c0.toml``, build folder ``build/fre_c0``, settings in ``c0/``). The
+switch places eight copies of the block, so its area is paid eight times. The
+function, RTL, synthesis, ports, modes, clocks, constraints, port budgets and
+testbench are B0's, and C0's synthesis netlist is B0's, byte for byte. What changes
+is the outline and what follows from it: the regions, the density limits, the power
+grid's extent, the pin spacing and the spare cluster plan. It is built by
+``make c0-signoff`` (``mk/c0.mk``), which runs B0's rules on C0's folder with the
+settings of ``c0/flow.mk``.
+
+Outline
+~~~~~~~
+
+The core is 194.400 x 129.600 um (450 sites of 0.432 um by 60 rows of 2.16 um,
+exactly 3:2), inside a die of 198.720 x 133.920 um, 26,613 um\ :sup:`2`. That is
+16.5% under A0's 31,853 um\ :sup:`2`, against the goal of at most 27,000
+um\ :sup:`2`. The row count is even, so a centred column of three SRAMs (100.8 um)
+starts 14.4 um above the core edge, on M4 track 300, and every SRAM pin stays on its
+track. With an odd count (59 rows) a centred column would start half a track off.
+
+The starting utilisation, (cells + SRAMs) / core at the floorplan, is 61.0%
+(15,364 um\ :sup:`2` in 25,194 um\ :sup:`2`). The requirements ask for 52%, and A0,
+A1 and B0 keep it. C0 does not meet it, and cannot: the same netlist in a smaller
+outline can only start denser, and the denser start is what saves the area. Every
+other target of the requirements holds for C0.
+
+Regions
+~~~~~~~
+
+The order west to east is A0's, because it follows the data flow. The north and
+south strips fall from 18.7 to 12.2 um between the halos, so the region widths are
+derived again from where B0's cells ended up. ``flow/region_density.tcl`` sums the
+cell area of each region between the halos, taps included and fill and decap left
+out. On B0's databases of run p17 it gives 10,338 um\ :sup:`2` at placement and
+11,030 um\ :sup:`2` at the end. Moved into C0's regions:
+
+==============  ========  ==================  =====================  =====================
+Region          Width um  Area um\ :sup:`2`    B0 placed (density)    B0 final (density)
+==============  ========  ==================  =====================  =====================
+west strip      23.81     3,086               1,796 (58%)            1,965 (64%)
+channel 0       26.64     3,453               2,252 (65%)            2,398 (69%)
+channel 1       26.64     3,453               2,204 (64%)            2,344 (68%)
+channel 2       26.64     3,453               2,019 (58%)            2,133 (62%)
+east strip      14.86     1,926               867 (45%)              911 (47%)
+north strip     12.24     928                 496 (53%)              529 (57%)
+south strip     12.24     928                 702 (76%)              748 (81%)
+all regions               17,227              10,338 (60%)           11,030 (64%)
+==============  ========  ==================  =====================  =====================
+
+The widths are between the halos. The west strip is 26 um from the core edge to the
+filter column, as in A0, and its 1,965 um\ :sup:`2` fill 64% of it at the lower
+height. The east strip is 17 um, the least that keeps rows beside the last column:
+the rows there must be at least 14 um wide after the 2.16 um halo, or they are
+removed (run p18 tried 15 um and lost them). The channels get the rest, 30.96 um from
+column to column. A 30 um west strip would have left channels of 25.3 um between the
+halos, which B0's slices would fill to some 71% at placement, over the channel
+limit, and push slice logic into the north and south strips. Those strips are the
+only path for M2 and M4 around the columns, and the hash paths would pay first. The
+south strip is the fullest region because it holds the reset synchronisers, the
+root gates at the ``core_clk`` pin and the scan ports, and its cells are expected to
+spread into the channel ends beside it.
+
+Placement keeps the channel limit at 70%, five points above the fullest channel's
+placed share in this table, and the global target density rises from A0's 0.62 to
+0.68, above the 60% that the placed cells fill of the area between the halos. Both
+are C0's own settings (``c0/flow.mk``), and A0 and B0 keep theirs.
+
+Pins, grid, clock and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pins keep their sides and order: 123 on the west edge and 194 on the east
+edge, now over 129.6 um, so the east pitch falls from 0.73 to 0.67 um, still 14 M4
+tracks. The grid keeps A0's straps, widths and pitches and is laid out again on the
+new outline. The static drop is judged by sign-off at 2.5 mW per SRAM, as for A0.
+
+The clock is B0's tree: the two root gates, the sixteen SRAM port gates and their
+leaf buffers, the SRAM advance of 50 to 150 ps at SS and FF on the final database,
+and clock slew of at most 60 ps at TT. The clock nets are routed with their
+non-default rule. B0's repair route takes the rule off every net, because the
+router stalled on rule spacing between kept clock wires and the rails (run p8).
+C0's repair route takes it off only the nets whose wires it keeps, which were
+drawn with the rule, and keeps it on every net that it routes again
+(``CLOCK_RULE_ROUTE=rerouted``). A report after each route lists the clock nets
+whose wires are narrower or closer than their rule allows.
+
+The spare clusters are laid out by the same script on the smaller core, with at
+least 2% of the cell area and every point within 20 um of a cluster.
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+C0 has B0's netlist and SRAM activity, so its power should be B0's within the
+change in wire load, 161.3 mW in sign-off's full-load window (run p17), against
+the goal of at most 190 mW, and an idle standard-cell ratio under 15%. The figures
+rest on the SRAM's typical-only view and are estimates. Wires are shorter in the
+smaller core, so the paths across the block (the key to the three slices, the
+records to the east strip, the peel's gate enables) gain a little, and the
+channels' local paths (the hash trees, the merge loop) may lose a little to the
+density.
