@@ -166,8 +166,9 @@ $(BUILD)/place/fre_place.png: $(BUILD)/place/fre_place.odb flow/images.tcl
 	@test -s $@
 
 # floorplan and scan targets on the placed design, and the check seen to fail on a bad case
+FLOORPLAN_CHECK_ARGS :=
 check: $(BUILD)/place/fre_place.odb check-cases
-	python3 flow/check_floorplan.py $(BUILD)/place/fre_place.json
+	python3 flow/check_floorplan.py $(BUILD)/place/fre_place.json $(FLOORPLAN_CHECK_ARGS)
 
 check-cases:
 	@mkdir -p $(BUILD)/check
@@ -179,9 +180,15 @@ check-cases:
 	  echo "check_floorplan.py passed a case with a chain on two clocks"; exit 1; fi
 	@grep -qx 'FAIL chains' $(BUILD)/check/mixed_clocks.log || { cat $(BUILD)/check/mixed_clocks.log; exit 1; }
 	@echo "check_floorplan.py rejects tests/cases/floorplan_mixed_clocks.json"
+	@if python3 flow/check_floorplan.py tests/cases/floorplan_half_track.json > $(BUILD)/check/half_track.log 2>&1; then \
+	  echo "check_floorplan.py passed a case with an SRAM column half an M4 track up"; exit 1; fi
+	@grep -qx 'FAIL macros' $(BUILD)/check/half_track.log && grep -q 'off the 0.048 um M4 track step' $(BUILD)/check/half_track.log \
+	  || { cat $(BUILD)/check/half_track.log; exit 1; }
+	@echo "check_floorplan.py rejects tests/cases/floorplan_half_track.json: $$(grep -m1 'track step' $(BUILD)/check/half_track.log)"
 
 # targets that sign-off does not measure, on a database's summary and the clock tree report
 TARGETS_DB ?= $(BUILD)/final/fre_final.odb
+TARGETS_ARGS :=
 
 targets: $(TARGETS_DB) $(BUILD)/cts/fre_cts.odb $(foreach corner,SS FF,$(BUILD)/final/sram_advance_$(corner).txt) targets-cases
 	@mkdir -p $(BUILD)/targets
@@ -189,7 +196,7 @@ targets: $(TARGETS_DB) $(BUILD)/cts/fre_cts.odb $(foreach corner,SS FF,$(BUILD)/
 	  || { tail -20 $(BUILD)/targets/summary.log; exit 1; }
 	python3 flow/targets.py $(BUILD)/targets/summary.json --floorplan $(BUILD)/floorplan/fre_floorplan.json \
 	  --clock-tree $(BUILD)/cts/clock_tree.txt \
-	  $(foreach corner,SS FF,--routed-advance $(BUILD)/final/sram_advance_$(corner).txt)
+	  $(foreach corner,SS FF,--routed-advance $(BUILD)/final/sram_advance_$(corner).txt) $(TARGETS_ARGS)
 
 # The clock tree stage's advance rests on placement parasitics, and the routed tree can lie later.
 $(BUILD)/final/sram_advance_%.txt: $(BUILD)/final/fre_final.odb flow/sram_advance.tcl flow/clock_procs.tcl constraints/fre_func.sdc
@@ -221,6 +228,14 @@ targets-cases:
 	  --routed-advance tests/cases/targets_routed_SS.txt --routed-advance tests/cases/targets_routed_FF_37.txt)
 	$(call targets_case,routed_ss_only,tests/cases/targets_summary.json,tests/cases/targets_clock_tree.txt,sram_advance_routed_FF,\
 	  --routed-advance tests/cases/targets_routed_SS.txt)
+	@python3 flow/targets.py tests/cases/targets_c0_summary.json --clock-tree tests/cases/targets_clock_tree.txt $(ROUTED_CASES) \
+	  --core 194.400x129.600 --limits signoff/fre_c0.limits.toml > $(BUILD)/targets/c0_good.log 2>&1 \
+	  || { cat $(BUILD)/targets/c0_good.log; exit 1; }
+	@grep -q '^report utilisation .*over the requirements. 52%, which is not met' $(BUILD)/targets/c0_good.log \
+	  || { cat $(BUILD)/targets/c0_good.log; exit 1; }
+	@echo "targets.py passes tests/cases/targets_c0_summary.json for C0's outline"
+	$(call targets_case,c0_outline_moved,tests/cases/targets_c0_outline_moved.json,tests/cases/targets_clock_tree.txt,outline,\
+	  --core 194.400x129.600 --limits signoff/fre_c0.limits.toml)
 
 # four-state run of the RTL in Icarus, and the run without a core reset that it must reject
 # Icarus says sorry for the specify blocks of the kit's set/reset flop model, which the design does not use.
@@ -399,11 +414,11 @@ function:
 b0-function: b0-synth
 	signoff run $(SIGNOFF_B0_CONFIG) --only lock,design,bench --out build/signoff/ci_b0
 
-ci: model-test check spares early function formal b0-function
+ci: model-test check spares early function formal b0-function c0-ci
 
 clean:
 	rm -rf $(BUILD)
 
 # A1 stepping, its bench, the hand-off views of each revision, and the pictures
 include mk/a1.mk mk/a1_bench.mk mk/a1_eco.mk mk/handoff.mk mk/formal.mk mk/eco_repair.mk mk/pictures.mk mk/b0.mk \
-  mk/b0_bench.mk mk/b0_formal.mk
+  mk/b0_bench.mk mk/b0_formal.mk mk/c0.mk

@@ -58,16 +58,21 @@ def spec_ports(spec):
     return ports
 
 
-def check_utilisation(summary):
+def check_utilisation(summary, planned):
     floorplan = summary.get("floorplan")
     if not floorplan:
         return ["no floorplan summary to take the starting utilisation from"]
     core = floorplan["core"]
     used = floorplan["area"]["cells"] + floorplan["area"]["macros"]
     utilisation = 100 * used / area(core)
-    print(f"  utilisation at floorplan {utilisation:.1f}% (cells and SRAMs over the core)")
-    if abs(utilisation - UTILISATION) > UTILISATION_TOLERANCE:
-        return [f"utilisation {utilisation:.1f}% is not within {UTILISATION_TOLERANCE} points of {UTILISATION}%"]
+    print(f"  utilisation at floorplan {utilisation:.1f}% (cells and SRAMs over the core), "
+          f"planned {planned:g}% +- {UTILISATION_TOLERANCE:g} points")
+    if planned != UTILISATION:
+        verdict = "is not met" if abs(utilisation - UTILISATION) > UTILISATION_TOLERANCE else "is met"
+        print(f"  planned {planned:g}%, the requirements' {UTILISATION:g}% {verdict} by this outline "
+              f"({utilisation - UTILISATION:+.1f} points)")
+    if abs(utilisation - planned) > UTILISATION_TOLERANCE:
+        return [f"utilisation {utilisation:.1f}% is not within {UTILISATION_TOLERANCE} points of {planned:.1f}%"]
     return []
 
 
@@ -91,7 +96,7 @@ def check_macros(summary):
         if macro["status"] not in ("FIRM", "LOCKED", "COVER"):
             errors.append(f"{macro['name']} is {macro['status']}, not fixed")
         if abs(macro["box"][1] / MACRO_Y_STEP - round(macro["box"][1] / MACRO_Y_STEP)) > 1e-3:
-            errors.append(f"{macro['name']} lower edge {macro['box'][1]} is off the {MACRO_Y_STEP} um track step")
+            errors.append(f"{macro['name']} lower edge {macro['box'][1]} is off the {MACRO_Y_STEP} um M4 track step")
     for first, second in combinations(macros, 2):
         if overlap(first["box"], second["box"]):
             errors.append(f"{first['name']} overlaps {second['name']}")
@@ -224,7 +229,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("summary", type=Path, help="JSON written by flow/summary.tcl at placement")
     parser.add_argument("--spec", type=Path, default=Path("doc/interface.rst"), help="port table")
+    parser.add_argument("--utilisation", type=float, default=UTILISATION, metavar="PCT",
+                        help=f"planned starting utilisation (default the requirements' {UTILISATION:g}%%)")
     args = parser.parse_args()
+    if not 0 < args.utilisation <= 100:
+        parser.error(f"--utilisation {args.utilisation} is not a percentage")
 
     summary = json.loads(args.summary.read_text())
     ports = spec_ports(args.spec)
@@ -232,7 +241,7 @@ def main():
         sys.exit(f"no port table found in {args.spec}")
 
     checks = [
-        ("utilisation", lambda: check_utilisation(summary)),
+        ("utilisation", lambda: check_utilisation(summary, args.utilisation)),
         ("aspect", lambda: check_aspect(summary)),
         ("macros", lambda: check_macros(summary)),
         ("orientation", lambda: check_orientation(summary)),

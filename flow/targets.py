@@ -12,7 +12,9 @@ import tomllib
 from pathlib import Path
 
 UTILISATION = 52.0
+UTILISATION_TOLERANCE = 2.0
 FROZEN_CORE = (212.544, 142.560)
+LIMITS = Path("signoff/fre.limits.toml")
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
 SLVT_SHARE = 0.35
@@ -56,15 +58,23 @@ def box(data, key):
     return value
 
 
-def check_outline(floorplan):
+def core_size(text):
+    match = re.fullmatch(r"(\d+(?:\.\d+)?)x(\d+(?:\.\d+)?)", text)
+    if not match or float(match.group(1)) <= 0 or float(match.group(2)) <= 0:
+        raise argparse.ArgumentTypeError(f"{text!r} is not WIDTHxHEIGHT in um")
+    return float(match.group(1)), float(match.group(2))
+
+
+def check_outline(floorplan, planned):
     core = box(floorplan, "core")
     width = core[2] - core[0]
     height = core[3] - core[1]
-    line = (f"core {width:.3f} x {height:.3f} um, frozen at {FROZEN_CORE[0]:.3f} x {FROZEN_CORE[1]:.3f} um")
-    return abs(width - FROZEN_CORE[0]) < 0.0005 and abs(height - FROZEN_CORE[1]) < 0.0005, line, []
+    held = "frozen" if planned == FROZEN_CORE else "planned"
+    line = f"core {width:.3f} x {height:.3f} um, {held} at {planned[0]:.3f} x {planned[1]:.3f} um"
+    return abs(width - planned[0]) < 0.0005 and abs(height - planned[1]) < 0.0005, line, []
 
 
-def report_utilisation(floorplan):
+def report_utilisation(floorplan, planned):
     """The starting utilisation sized the outline at RTL freeze (run p4). The outline has been fixed since, and the
     outline check holds it, so a later netlist's utilisation is reported and not judged."""
     core = box(floorplan, "core")
@@ -72,9 +82,20 @@ def report_utilisation(floorplan):
     cells = figure(floorplan, "area", "cells")
     macros = figure(floorplan, "area", "macros")
     utilisation = 100 * (cells + macros) / core_area
-    return (f"{utilisation:.2f}% at the floorplan ((cells {cells:.1f} + SRAMs {macros:.1f} um2) / core {core_area:.1f} "
-            f"um2, taps not counted), {utilisation - UTILISATION:+.2f} points from the starting {UTILISATION:.0f}% "
-            f"that sized the frozen outline at RTL freeze (run p4); reported, not judged")
+    measured = (f"{utilisation:.2f}% at the floorplan ((cells {cells:.1f} + SRAMs {macros:.1f} um2) / core "
+                f"{core_area:.1f} um2, taps not counted)")
+    if planned == FROZEN_CORE:
+        return (f"{measured}, {utilisation - UTILISATION:+.2f} points from the starting {UTILISATION:.0f}% "
+                f"that sized the frozen outline at RTL freeze (run p4); reported, not judged")
+
+    # A smaller outline for the same netlist can only raise the starting utilisation, so it is held to its
+    # own core, die and aspect, and the 52% is stated beside them.
+    offset = utilisation - UTILISATION
+    verdict = "is not met" if abs(offset) > UTILISATION_TOLERANCE else "is met"
+    return (f"{measured}, {abs(offset):.2f} points {'over' if offset > 0 else 'under'} the requirements' "
+            f"{UTILISATION:.0f}%, which {verdict} by this outline; the outline is judged on its own figures instead "
+            f"(core {planned[0]:.3f} x {planned[1]:.3f} um and aspect 3:2 here, the die by sign-off's goal); "
+            f"reported, not judged")
 
 
 def check_aspect(summary):
@@ -193,7 +214,10 @@ def main():
                         help="report of flow/sram_advance.tcl on the final database, one per corner")
     parser.add_argument("--floorplan", type=Path,
                         help="JSON of flow/summary.tcl at the floorplan, if the summary does not hold it")
-    parser.add_argument("--limits", type=Path, default=Path("signoff/fre.limits.toml"), help="locked limits")
+    parser.add_argument("--limits", type=Path, default=LIMITS, help="locked limits")
+    parser.add_argument("--core", type=core_size, default=FROZEN_CORE, metavar="WIDTHxHEIGHT",
+                        help=f"core that the outline check holds, in um (default the frozen "
+                             f"{FROZEN_CORE[0]:.3f}x{FROZEN_CORE[1]:.3f})")
     args = parser.parse_args()
 
     def load_json(path):
@@ -242,18 +266,23 @@ def main():
         report, path = routed()[corner]
         return check_advance(report, corner, str(path))
 
+    limits_path = args.limits
+
     @functools.cache
-    def ceiling():
+    def limits():
         try:
-            cells = tomllib.loads(args.limits.read_text()).get("cells")
+            return tomllib.loads(limits_path.read_text())
         except (OSError, ValueError) as error:
-            raise Missing(f"{args.limits} cannot be read: {error}")
+            raise Missing(f"{limits_path} cannot be read: {error}")
+
+    def ceiling():
+        cells = limits().get("cells")
         if not isinstance(cells, int):
-            raise Missing(f"no cells ceiling in {args.limits}")
+            raise Missing(f"no cells ceiling in {limits_path}")
         return cells
 
     checks = [
-        ("outline", lambda: check_outline(start())),
+        ("outline", lambda: check_outline(start(), args.core)),
         ("aspect", lambda: check_aspect(summary())),
         ("slvt", lambda: check_slvt(summary())),
         ("cells", lambda: check_cells(summary(), ceiling())),
@@ -262,7 +291,7 @@ def main():
         checks += [(f"sram_advance_routed_{corner}", lambda corner=corner: check_routed(corner)) for corner in CORNERS]
 
     try:
-        print(f"report utilisation {report_utilisation(start())}")
+        print(f"report utilisation {report_utilisation(start(), args.core)}")
     except (Missing, OSError, KeyError, TypeError, ValueError) as error:
         print(f"FAIL utilisation figure missing: {error}")
         return 1

@@ -9,8 +9,12 @@ B0_THREADS := 6
 B0_PATCH := patch -d $(B0_DIR) -p1 --forward --fuzz=0 --no-backup-if-mismatch --reject-file=-
 # A reroute left B0's long clock leaves as they were (run p14), so B0 splits them, and the splits'
 # few ps of hold are made good by the touch-up after the repair.
-B0_MAKE = $(MAKE) --no-print-directory BUILD=$(B0_DIR) THREADS=$(B0_THREADS) DESIGN_JSON=b0/design.json \
-  SIGNOFF_CONFIG=signoff/fre_b0.toml POWER_TB=$(B0_DIR)/tb/fre_power_tb.sv CLOCK_LONG_LEAF=split HOLD_TOUCH_UP=1
+# C0 runs these rules on its own folder, description, sign-off configuration and outline (mk/c0.mk).
+B0_DESIGN_JSON := b0/design.json
+B0_SIGNOFF := signoff/fre_b0.toml
+B0_SETTINGS :=
+B0_MAKE = $(MAKE) --no-print-directory BUILD=$(B0_DIR) THREADS=$(B0_THREADS) DESIGN_JSON=$(B0_DESIGN_JSON) \
+  SIGNOFF_CONFIG=$(B0_SIGNOFF) POWER_TB=$(B0_DIR)/tb/fre_power_tb.sv CLOCK_LONG_LEAF=split HOLD_TOUCH_UP=1 $(B0_SETTINGS)
 
 .PHONY: b0-sources b0-rtl b0-tb
 

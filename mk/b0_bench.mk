@@ -18,9 +18,9 @@ b0_scan_sources = $(1)/tb/fre_sram_pkg.sv sim/fakeregfile_128x64.sv b0/clock_gat
   $(addprefix $(1)/,$(RTL_FILES)) b0/fre_b0_scan_tb.sv
 
 # bench runs of b0/design.json, one a line, and its core clock period
-B0_RUNS = python3 -c 'import json; print("\n".join(json.load(open("b0/design.json"))["bench"]["plusargs"]))'
-B0_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("b0/design.json"))["clocks"][0]["period_ns"])')
-B0_WORKLOAD = $(shell python3 -c 'import json; print(next(p for p in json.load(open("b0/design.json"))["bench"]["plusargs"] if "+test=workload" in p.split()))')
+B0_RUNS = python3 -c 'import json; print("\n".join(json.load(open("$(B0_DESIGN_JSON)"))["bench"]["plusargs"]))'
+B0_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("$(B0_DESIGN_JSON)"))["clocks"][0]["period_ns"])')
+B0_WORKLOAD = $(shell python3 -c 'import json; print(next(p for p in json.load(open("$(B0_DESIGN_JSON)"))["bench"]["plusargs"] if "+test=workload" in p.split()))')
 
 B0_BENCH_FILES := sim/fakeregfile_128x64.sv $(wildcard b0/*.sv)
 

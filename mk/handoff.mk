@@ -26,6 +26,7 @@ HANDOFF_TOLERANCE_PS := 1
 HANDOFF_UNTIMED_fre := desc_flags* scan_en
 HANDOFF_UNTIMED_fre_a1 := desc_flags[1] desc_flags[2] desc_flags[3] scan_en
 HANDOFF_UNTIMED_fre_b0 := $(HANDOFF_UNTIMED_fre_a1)
+HANDOFF_UNTIMED_fre_c0 := $(HANDOFF_UNTIMED_fre_a1)
 HANDOFF_UNTIMED ?= $(HANDOFF_UNTIMED_$(HANDOFF_DESIGN))
 
 # Each check is first given a view with one fault and must reject it. Where the view has ports, the

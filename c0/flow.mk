@@ -1,0 +1,35 @@
+# C0 outline and the flow settings that follow from it
+
+# outline
+# 450 sites of 0.432 um by 60 rows of 2.16 um, exactly 3:2. The step count is even, so a centred
+# column of three SRAMs starts 14.4 um above the core, on M4 track 300.
+C0_CORE_WIDTH := 194.400
+C0_CORE_HEIGHT := 129.600
+
+# regions
+# Widths come from B0's final cell area by region inside the halos (doc/plan.rst). The west strip
+# keeps A0's 26 um, which B0's ingress and filter slice fill to 64% at the lower height. The east
+# strip is the least that keeps 14 um rows between the last column's halo and the core edge.
+C0_WEST_STRIP := 26
+C0_EAST_STRIP := 17
+
+# placement
+# The fullest channel holds its slice at about 65% at placement, under the 70% limit, and the
+# global target stays above the 60% that the cells fill of the core outside the halos.
+C0_PLACE_DENSITY := 0.68
+C0_CHANNEL_DENSITY := 0.70
+
+# repair route
+# The clock nets that the repair routes again keep their non-default rule, and only those whose
+# wires it keeps lose it for the route (B0 takes it off every net).
+C0_CLOCK_RULE_ROUTE := rerouted
+
+# The starting utilisation of C0's own plan, for the floorplan check, and the outline that its
+# target check holds.
+C0_UTILISATION := 61
+
+C0_SETTINGS := CORE_WIDTH=$(C0_CORE_WIDTH) CORE_HEIGHT=$(C0_CORE_HEIGHT) WEST_STRIP=$(C0_WEST_STRIP) \
+  EAST_STRIP=$(C0_EAST_STRIP) PLACE_DENSITY=$(C0_PLACE_DENSITY) CHANNEL_DENSITY=$(C0_CHANNEL_DENSITY) \
+  CLOCK_RULE_ROUTE=$(C0_CLOCK_RULE_ROUTE) \
+  FLOORPLAN_CHECK_ARGS="--utilisation $(C0_UTILISATION)" \
+  TARGETS_ARGS="--core $(C0_CORE_WIDTH)x$(C0_CORE_HEIGHT) --limits signoff/fre_c0.limits.toml"
