@@ -20,9 +20,10 @@ C0_PLACE_DENSITY := 0.68
 C0_CHANNEL_DENSITY := 0.70
 
 # repair route
-# The clock nets that the repair routes again keep their non-default rule, and only those whose
-# wires it keeps lose it for the route (B0 takes it off every net).
-C0_CLOCK_RULE_ROUTE := rerouted
+# The clock nets keep their non-default rule through the repair route, relaxed to the layer's own
+# spacing below the clock layers, where the pin access of run p8 stalled the router. B0 takes the
+# rules off every net for that route.
+C0_CLOCK_RULE_ROUTE := on
 
 # The starting utilisation of C0's own plan, for the floorplan check, and the outline that its
 # target check holds.

@@ -718,12 +718,19 @@ new outline. The static drop is judged by sign-off at 2.5 mW per SRAM, as for A0
 The clock is B0's tree: the two root gates, the sixteen SRAM port gates and their
 leaf buffers, the SRAM advance of 50 to 150 ps at SS and FF on the final database,
 and clock slew of at most 60 ps at TT. The clock nets are routed with their
-non-default rule. B0's repair route takes the rule off every net, because the
+non-default rule. B0's repair route takes the rules off every net, because the
 router stalled on rule spacing between kept clock wires and the rails (run p8).
-C0's repair route takes it off only the nets whose wires it keeps, which were
-drawn with the rule, and keeps it on every net that it routes again
-(``CLOCK_RULE_ROUTE=rerouted``). A report after each route lists the clock nets
-whose wires are narrower or closer than their rule allows.
+Taken off, the rules let the repair draw the nets that it routes again, and any new
+wire beside a kept clock wire, at the layer's own spacing, while the database still
+gives those nets the rule. On B0's repair database of run p17, 9 of the 328 nets
+with a rule have wires closer than it allows, 2 of them drawn again and 7 kept
+beside new wires. C0's repair route keeps every rule on (``CLOCK_RULE_ROUTE=on``),
+so that both kinds are drawn with it. The stalled pairs of run p8 were pin access on
+M1 and M2 beside the rails, below the clock layers (M4 to M7), so there alone each
+rule takes the layer's own width and spacing for that route. A report after each
+route (``make clock-rules``, ``flow/clock_rules.tcl``) lists the clock nets whose
+wires on the clock layers are narrower or closer than their rule allows, and it must
+be empty on C0.
 
 The spare clusters are laid out by the same script on the smaller core, with at
 least 2% of the cell area and every point within 20 um of a cluster.

@@ -335,15 +335,58 @@ global_connect
 # that the first route placed at the LEF's spacing, and the router stalls on those pairs (run p8:
 # 590 to 522 violations). Sign-off holds every net to the LEF's spacing, so the rules are taken
 # off for this route and put back after it.
-set ndr_nets {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL"} {
-    lappend ndr_nets $net $rule
-    $net setNonDefaultRule NULL
-  }
+set rule_route off
+if {[info exists ::env(CLOCK_RULE_ROUTE)]} {
+  set rule_route $::env(CLOCK_RULE_ROUTE)
 }
-puts $report "route: non-default rules taken off [expr {[llength $ndr_nets] / 2}] nets"
+if {$rule_route ni {off on}} {
+  error "CLOCK_RULE_ROUTE is $rule_route, expected off or on"
+}
+set ndr_nets {}
+set ndr_layers {}
+if {$rule_route eq "off"} {
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      lappend ndr_nets $net $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+  puts $report "route: non-default rules taken off [expr {[llength $ndr_nets] / 2}] nets"
+} else {
+  # With the rules left on, the wires kept from the first route still hold new wires at the rule's
+  # spacing, and the nets routed again are drawn with it. The stalled pairs of run p8 were pin
+  # access on M1 and M2 beside the rails, below the clock layers, so there alone each rule takes
+  # the layer's own width and spacing for this route.
+  set clock_level [$block getMinLayerForClock]
+  set rules {}
+  set ruled 0
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      incr ruled
+      dict set rules [$rule getName] $rule
+    }
+  }
+  if {$clock_level <= 0} {
+    error "the database holds no clock routing layers"
+  }
+  dict for {name rule} $rules {
+    foreach layer [$tech getLayers] {
+      if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] >= $clock_level} {
+        continue
+      }
+      set layer_rule [$rule getLayerRule $layer]
+      if {$layer_rule ne "NULL"} {
+        lappend ndr_layers $layer_rule [$layer_rule getWidth] [$layer_rule getSpacing]
+        $layer_rule setWidth [$layer getWidth]
+        $layer_rule setSpacing [$layer getSpacing]
+      }
+    }
+  }
+  puts $report "route: non-default rules kept on $ruled nets, [dict size $rules] rules at the layer's own width\
+    and spacing below routing level $clock_level for the route"
+}
 
 # timing ECO swaps
 # A cell that the timing ECO swapped keeps the pin access of its routed master, whose index the new
@@ -378,6 +421,10 @@ dict for {name swap} $eco_swaps {
 
 foreach {net rule} $ndr_nets {
   $net setNonDefaultRule $rule
+}
+foreach {layer_rule width spacing} $ndr_layers {
+  $layer_rule setWidth $width
+  $layer_rule setSpacing $spacing
 }
 
 set drc [open $out/repair_drc.rpt r]

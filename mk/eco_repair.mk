@@ -10,10 +10,13 @@ CLOCK_SLEW_TARGET := 58
 SWAP_DISTANCE := 5
 # A0 and A1 were released with their long leaves routed again, and keep that.
 CLOCK_LONG_LEAF := reroute
-REPAIR_VARS := REPAIR_MARGIN CLOCK_SLEW_TARGET SWAP_DISTANCE CLOCK_LONG_LEAF CTS_DELAY_STEP CTS_ROOT_BUFFER RCX_RULES DONT_USE FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2
+# The repair route takes the clock nets' non-default rules off (off), or keeps them on with the
+# layer's own spacing below the clock layers (on). The released revisions were routed with off.
+CLOCK_RULE_ROUTE := off
+REPAIR_VARS := REPAIR_MARGIN CLOCK_SLEW_TARGET SWAP_DISTANCE CLOCK_LONG_LEAF CTS_DELAY_STEP CTS_ROOT_BUFFER RCX_RULES DONT_USE FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2 CLOCK_RULE_ROUTE
 REPAIR_TIMING := $(foreach mode,func shift,$(foreach corner,SS FF,timing_$(mode)_$(corner).txt))
 
-.PHONY: repair
+.PHONY: repair clock-rules
 
 repair: $(BUILD)/repair/repair_summary.txt
 
@@ -35,8 +38,19 @@ $(BUILD)/repair/before/clock_actions.list: $(BUILD)/repair/before/fre_eco.spef
 $(BUILD)/repair/fre_repair.odb: $(BUILD)/repair/before/fre_eco.spef $(BUILD)/repair/before/clock_actions.list
 	$(call run,$(ROUTE_TURN) STAGE_DIR=$(@D) INPUT=$(BUILD)/eco/fre_eco.odb SPEF=$< REPAIR_MARGIN=$(REPAIR_MARGIN) \
 	  CLOCK_ACTIONS=$(BUILD)/repair/before/clock_actions.list ECO_SWAPS=$(BUILD)/eco/eco_swaps.txt \
-	  $(OPENROAD) flow/eco_repair.tcl,repair)
+	  CLOCK_RULE_ROUTE=$(CLOCK_RULE_ROUTE) $(OPENROAD) flow/eco_repair.tcl,repair)
 	@grep -E '^(before|changed|after)' $(@D)/repair.txt
+
+# clock nets against their non-default rule, after the first route and after the repair route
+clock-rules: $(BUILD)/route/fre_route.odb $(BUILD)/repair/fre_repair.odb
+	@mkdir -p $(BUILD)/clock_rules
+	@status=0; for stage in route repair; do \
+	    rm -f $(BUILD)/clock_rules/$$stage.txt; \
+	    INPUT=$(BUILD)/$$stage/fre_$$stage.odb OUT=$(BUILD)/clock_rules/$$stage.txt $(OPENROAD) flow/clock_rules.tcl \
+	      > $(BUILD)/clock_rules/$$stage.log 2>&1 || status=1; \
+	    if [ -s $(BUILD)/clock_rules/$$stage.txt ]; then sed -n "s/^clock rules/$$stage: clock rules/p" $(BUILD)/clock_rules/$$stage.txt; \
+	    else tail -5 $(BUILD)/clock_rules/$$stage.log; fi; \
+	  done; exit $$status
 
 $(BUILD)/repair/after/fre_repair.spef: $(BUILD)/repair/fre_repair.odb flow/eco_repair_extract.tcl
 	$(call run,INPUT=$< SPEF=$@ $(OPENROAD) flow/eco_repair_extract.tcl,extract)
