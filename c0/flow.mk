@@ -13,6 +13,14 @@ C0_CORE_HEIGHT := 129.600
 C0_WEST_STRIP := 26
 C0_EAST_STRIP := 17
 
+# port paths
+# Placed by their fan-out, the ingress unit's registers sat beside the control registers in the
+# north strip, up to 130 um from the pins that they capture, and in B0 the mirror flag's path to
+# i0_first_q ran east to the clear-pending term and back (+8.3 ps, 202.8 ps of slew). C0 fixes them
+# beside the west pins, and its epoch pulse pin moves to the west end of the south edge, by them.
+C0_PORT_REGISTERS := u_ingress
+C0_WEST_END_PORTS := epoch_pulse
+
 # placement
 # The fullest channel holds its slice at about 65% at placement, under the 70% limit, and the
 # global target stays above the 60% that the cells fill of the core outside the halos.
@@ -31,6 +39,6 @@ C0_UTILISATION := 61
 
 C0_SETTINGS := CORE_WIDTH=$(C0_CORE_WIDTH) CORE_HEIGHT=$(C0_CORE_HEIGHT) WEST_STRIP=$(C0_WEST_STRIP) \
   EAST_STRIP=$(C0_EAST_STRIP) PLACE_DENSITY=$(C0_PLACE_DENSITY) CHANNEL_DENSITY=$(C0_CHANNEL_DENSITY) \
-  CLOCK_RULE_ROUTE=$(C0_CLOCK_RULE_ROUTE) \
+  CLOCK_RULE_ROUTE=$(C0_CLOCK_RULE_ROUTE) PORT_REGISTERS=$(C0_PORT_REGISTERS) WEST_END_PORTS=$(C0_WEST_END_PORTS) \
   FLOORPLAN_CHECK_ARGS="--utilisation $(C0_UTILISATION)" \
   TARGETS_ARGS="--core $(C0_CORE_WIDTH)x$(C0_CORE_HEIGHT) --limits signoff/fre_c0.limits.toml"

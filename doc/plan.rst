@@ -712,7 +712,9 @@ Pins, grid, clock and spares
 
 The pins keep their sides and order: 123 on the west edge and 194 on the east
 edge, now over 129.6 um, so the east pitch falls from 0.73 to 0.67 um, still 14 M4
-tracks. The grid keeps A0's straps, widths and pitches and is laid out again on the
+tracks. One pin moves: ``epoch_pulse`` leaves the south group by ``core_clk`` and
+goes to the west end of the south edge, next to the ingress registers (see Port
+paths below). The grid keeps A0's straps, widths and pitches and is laid out again on the
 new outline. The static drop is judged by sign-off at 2.5 mW per SRAM, as for A0.
 
 The clock is B0's tree: the two root gates, the sixteen SRAM port gates and their
@@ -734,6 +736,31 @@ be empty on C0.
 
 The spare clusters are laid out by the same script on the smaller core, with at
 least 2% of the cell area and every point within 20 um of a cluster.
+
+Port paths
+~~~~~~~~~~
+
+The port budgets count from a register at the block's edge, and B0's port inputs
+ended at +8.3 ps (run p15, sign-off) with 202.8 ps of slew on the path, where the
+budgets left 200 to 350 ps. The path runs from ``desc_flags[0]`` at the west edge
+through the valid term (``desc_valid``, not mirrored, counting enabled) to
+``u_ingress.i0_first_q``, which also takes the clear-pending flag. The placer had
+put the ingress unit's control registers by the registers that they feed and read,
+in the north strip beside ``fre_regs`` (``clear_pending_q`` at x = 140 um) and its
+I0 registers in the first channel (``i0_first_q`` at x = 50 um). So the valid term
+crossed 110 um east to meet the flag, and an ``AND3x1`` drove the result 60 um back
+west, a 17.3 fF load, which explains the slew. The epoch pulse has the same shape:
+its pin sits by ``core_clk`` in the middle of the south edge, and in C0's first
+placements its path to the epoch registers (``epoch_pulse`` to ``epoch_q``, 480 ps
+of input delay, then the accept term) was the worst port input, with 211 ps of slew
+on the port's own wire.
+
+C0 fixes the 141 registers of ``fre_ingress`` in a block beside the west pins before
+global placement (``PORT_REGISTERS``), so that their input logic is placed between
+the pins and them, and moves the ``epoch_pulse`` pin to the west end of the south
+edge (``WEST_END_PORTS``). Their outputs then carry the distance, with a whole cycle
+for it. The pin move alone did not help, because the registers stayed in the north
+strip (run p18).
 
 Expected figures
 ~~~~~~~~~~~~~~~~

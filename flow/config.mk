@@ -68,8 +68,11 @@ MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M7
 PIN_LAYER_SIDES := M4
 PIN_LAYER_ENDS := M5
+# Ports of the ingress unit on the south or north side that are placed at the west end of their side
+# (C0). A0 and B0 keep every side's pins in one group.
+WEST_END_PORTS :=
 FLOORPLAN_VARS := CORE_WIDTH CORE_HEIGHT CORE_MARGIN WEST_STRIP EAST_STRIP MACRO_HALO ROW_MIN_WIDTH \
-  TAP_CELL TAP_DISTANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_LAYER_SIDES PIN_LAYER_ENDS
+  TAP_CELL TAP_DISTANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_LAYER_SIDES PIN_LAYER_ENDS WEST_END_PORTS
 
 # power grid
 POWER_LAYERS := M8 M9
@@ -86,7 +89,11 @@ CAP_MARGIN := 20
 ROOT_GATES := u_gate_encode.u_cell u_gate_peel.u_cell
 PLACE_DENSITY := 0.62
 CHANNEL_DENSITY := 0.70
-PLACE_VARS := SLEW_MARGIN CAP_MARGIN TIEHI TIELO MACRO_HALO DONT_USE ROOT_GATES PLACE_DENSITY CHANNEL_DENSITY SCAN_TWIN SCAN_CORE_CHAINS SCAN_MAX_CHAIN
+# the unit whose registers are fixed beside the west pins ahead of global placement (C0); A0 and B0
+# place them with the rest
+PORT_REGISTERS :=
+PLACE_VARS := SLEW_MARGIN CAP_MARGIN TIEHI TIELO MACRO_HALO DONT_USE ROOT_GATES PLACE_DENSITY CHANNEL_DENSITY SCAN_TWIN SCAN_CORE_CHAINS SCAN_MAX_CHAIN \
+  PORT_REGISTERS
 
 # clock tree
 # The trunk buffer is of a size that the tree builder does not use, so that it builds below it, and

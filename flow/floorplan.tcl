@@ -96,9 +96,11 @@ while {[gets $spec line] >= 0} {
   }
 }
 close $spec
+set west_end [expr {[info exists ::env(WEST_END_PORTS)] ? $::env(WEST_END_PORTS) : {}}]
 set side_pins 0
 foreach side {west east north south} {
   set names {}
+  set end_names {}
   foreach port [dict get $ports $side] {
     set bits {}
     foreach bterm [$block getBTerms] {
@@ -107,11 +109,23 @@ foreach side {west east north south} {
       }
     }
     foreach bit [lsort -integer -index 0 $bits] {
-      lappend names [lindex $bit 1]
+      if {$port in $west_end} {
+        lappend end_names [lindex $bit 1]
+      } else {
+        lappend names [lindex $bit 1]
+      }
     }
   }
   set_io_pin_constraint -region [dict get $sides $side]:* -pin_names $names -group -order
   incr side_pins [llength $names]
+
+  # A port of the ingress unit on the south or north side is taken out of its side's group and
+  # placed at the west end of that side, over the west strip.
+  if {[llength $end_names]} {
+    set west_x [expr {$core_x + $::env(WEST_STRIP) / 2.0}]
+    set_io_pin_constraint -region [dict get $sides $side]:$core_x-$west_x -pin_names $end_names -group -order
+    incr side_pins [llength $end_names]
+  }
 }
 if {$side_pins != [llength [$block getBTerms]]} {
   error "the port table places $side_pins of [llength [$block getBTerms]] pins"

@@ -87,6 +87,90 @@ foreach name $::env(ROOT_GATES) {
   set x [expr {$x + $width}]
 }
 
+# port registers
+# The port budgets count from a register at the edge. Placed by their fan-out, the ingress
+# registers sat up to 130 um from the west pins, beside the control registers that they feed (B0,
+# run p17), so a port path crossed half the block and back. Where PORT_REGISTERS names a unit,
+# its registers are fixed in a block beside the west pins, in the west half of the west strip.
+if {[info exists ::env(PORT_REGISTERS)] && $::env(PORT_REGISTERS) ne ""} {
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match "$::env(PORT_REGISTERS).*" [$inst getName]] && [[$inst getMaster] isSequential]} {
+      lappend flops $inst
+    }
+  }
+  if {[llength $flops] == 0} {
+    error "no register matches $::env(PORT_REGISTERS).*"
+  }
+  set flops [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops]
+
+  set die [$block getDieArea]
+  set low ""
+  set high ""
+  foreach bterm [$block getBTerms] {
+    set box [$bterm getBBox]
+    if {[$box xMin] <= [$die xMin]} {
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set low [expr {$low eq "" ? $y : min($low, $y)}]
+      set high [expr {$high eq "" ? $y : max($high, $y)}]
+    }
+  }
+  set centre [expr {($low + $high) / 2}]
+  set core [$block getCoreArea]
+  set left [expr {[$core xMin] + $dbu}]
+  set right [expr {[$core xMin] + round($::env(WEST_STRIP) / 2.0 * $dbu)}]
+
+  # Rows are taken nearest the pins first, each from the core edge eastward past the taps.
+  set rows [lsort -integer -index 0 [lmap row [$block getRows] {
+    list [expr {abs([[$row getBBox] yMin] - $centre)}] $row
+  }]]
+  set placed 0
+  foreach entry $rows {
+    set row [lindex $entry 1]
+    set row_box [$row getBBox]
+    if {[$row_box xMin] > $left || $placed == [llength $flops]} {
+      continue
+    }
+    set site_width [[$row getSite] getWidth]
+    set taken {}
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} && [$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin]
+          && [$box xMin] < $right} {
+        lappend taken [list [$box xMin] [$box xMax]]
+      }
+    }
+    set x [expr {[$row_box xMin] + $site_width * int(ceil(double($left - [$row_box xMin]) / $site_width))}]
+    while {$placed < [llength $flops]} {
+      set flop [lindex $flops $placed]
+      set width [[$flop getMaster] getWidth]
+      set free 1
+      foreach span $taken {
+        if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+          set x [expr {[$row_box xMin] + $site_width * int(ceil(double([lindex $span 1] - [$row_box xMin]) / $site_width))}]
+          set free 0
+        }
+      }
+      if {!$free} {
+        continue
+      }
+      if {$x + $width > $right} {
+        break
+      }
+      $flop setOrient [$row getOrient]
+      $flop setLocation $x [$row_box yMin]
+      $flop setPlacementStatus FIRM
+      set x [expr {$x + $width}]
+      incr placed
+    }
+  }
+  if {$placed != [llength $flops]} {
+    error "$placed of [llength $flops] port registers fit beside the west pins"
+  }
+  puts [format "place: %d registers of %s fixed beside the west pins, around y %.2f" $placed $::env(PORT_REGISTERS) \
+    [expr {$centre / double($dbu)}]]
+}
+
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
 # The detailed placer takes a partial blockage as a full one, so the limits go once they have served.
