@@ -4,7 +4,8 @@ Sorell-FRE design review
 The plan was reviewed against the requirements by reading and arithmetic, before any
 RTL was written, and later once more. The B0 stepping was reviewed in the same way
 against its RTL, the SRAM model, the testbench and the clock-tree flow (R11, R12 and
-B4). Each row below is a fault shown with a
+B4), and the C0 derivative against the released floorplan, flow settings and run
+records (C1 to C5). Each row below is a fault shown with a
 concrete case, the fix now in the plan or the specification, and the testbench run
 (``+test=NAME``) or flow run that covers it. Severity is high where the block gives
 wrong records or hangs, and medium where it loses data only in a corner of its use.
@@ -190,3 +191,67 @@ wrong records or hangs, and medium where it loses data only in a corner of its u
        p15 split the long leaves after the route and took the clock cells of those
        pins one threshold faster: 80.3 to 115.7 ps at SS and 51.1 to 71.8 ps at FF
        on the final database, every clock pin under 60 ps, and sign-off passes.
+   * - C1
+     - The C0 outline (a die of 26,613 um\ :sup:`2`) starts at 61.0% by the
+       project's count ((cells + SRAMs) / core), against the requirements' 52%.
+       Keeping 52% holds the die near 31,100 um\ :sup:`2` and leaves no area to
+       save.
+     - high
+     - None for the figure: the same netlist in a smaller outline can only start
+       denser. C0's specification and README state it beside C0's figures, A0 and
+       A1 keep 52%, and no other target is eased for C0.
+     - C0's target check (``make c0-targets``) reports the starting utilisation
+       against 52% and holds the outline to C0's own core and 3:2; sign-off's goal
+       holds the die to 27,000 um\ :sup:`2`. The case
+       ``tests/cases/targets_c0_outline_moved.json`` is rejected on ``outline``.
+   * - C2
+     - The first C0 plan sized every region at about 55% from the synthesis area
+       (9,750 um\ :sup:`2`) and left out the halos. B0's final database holds 13%
+       more, and a 28.5 um channel then filled about 71% at placement, over the 70%
+       limit, which pushes slice logic into the 13 um strips that are the only M2
+       and M4 path around the columns.
+     - high
+     - Regions sized from B0's final cell area by region between the halos
+       (``flow/region_density.tcl``), a core of 60 rows, the placement density and
+       channel limit set from those figures.
+     - Run p18: each region's density against the plan at placement, and the
+       global route's usage (31.7% of the resources, no overflow on any layer)
+       before the detailed route. The first try's 15 um east strip lost its rows
+       beside the last column and was widened to 17 um. Run p19 gives the final
+       figures.
+   * - C3
+     - With 59 rows of 2.16 um a centred column starts 13.32 um above the core
+       edge, 277.5 M4 tracks, so the macros' M4 pins fall between tracks.
+     - high
+     - An even row count (60), so a centred column starts on M4 track 300.
+     - The floorplan check requires every SRAM's lower edge on the 0.048 um M4
+       track step, and rejects ``tests/cases/floorplan_half_track.json`` (one column
+       moved up by 0.024 um).
+   * - C4
+     - A0, A1 and B0 took 5 h 31 min to build in run p17, about 4 h of it in the
+       route lock. C0 would add some two hours of routes to the lock and leave no
+       room for a second outline.
+     - high
+     - C0 has its own make target (``make c0-signoff``), the outline is settled at
+       placement and global route before any detailed route, and the build of A0,
+       A1 and B0 stays as it is.
+     - One clean build of C0, timed by stage. A shared script that changes is shown
+       to leave A0's and B0's stage databases as they were, or those revisions are
+       built again to their released figures.
+   * - C5
+     - The released repair route takes the clock nets' non-default rule off every
+       net, because the router stalled on rule spacing between kept clock wires
+       and the rails. Kept everywhere as it was, the route stalls. Taken off
+       everywhere, the clock nets that the repair draws again are drawn at the
+       layer's own spacing while the database still gives them the rule.
+     - medium
+     - C0's repair route keeps every rule on, so that the nets that it draws again
+       and every new wire beside a kept clock wire keep the rule's spacing, and
+       relaxes the rules to the layer's own spacing below the clock layers, where
+       the stalled pairs of run p8 were (``CLOCK_RULE_ROUTE=on``). Taking the rule
+       off only the kept nets, as first planned, would still let new wires come
+       close to them, as on B0.
+     - ``make clock-rules`` (``flow/clock_rules.tcl``), after each route: on B0's
+       released databases of run p17 it finds none on the first route and 9 of
+       the 328 ruled nets on the repair route, the 2 that it drew again and 7 kept
+       beside new wires. Run p19 gives C0's.

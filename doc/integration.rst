@@ -263,6 +263,34 @@ B0's hand-off views are written by ``make handoff HANDOFF_DESIGN=fre_b0`` from i
 final database of run p15, and each is read back and checked. B0 is signed off in
 release 1.2 (whole sign-off and ``--release``).
 
+The C0 derivative
+-----------------
+
+C0 is B0's design in a smaller outline, so it has B0's ports, modes, clocks,
+constraints and function, and takes a copy's place with a smaller footprint. What
+changes for the chip:
+
+- The macro is 198.720 x 133.920 um (26,613 um\ :sup:`2`, B0 31,853), with its core
+  from (2.160, 2.160) to (196.560, 131.760) um. Placed in R0 only, as A0.
+- The pins keep their sides, layers and order (run p19), except ``epoch_pulse``, which moves
+  from the south group by ``core_clk`` to the west end of the south edge:
+
+  =====  =====  ====  ================================================  ===================
+  Side   Layer  Pins  Ports                                             Span (um)
+  =====  =====  ====  ================================================  ===================
+  west   M4     123   ``desc_valid``, ``desc_key``, ``desc_len``,       y 63.79 to 75.50
+                      ``desc_flags``
+  east   M4     194   ``rec_valid``, ``rec_data``, ``rec_ready``        y 58.32 to 76.85
+  north  M5     68    ``ring_clk``, ``ring_rst_n``, ``ring_in``,        x 95.47 to 101.90
+                      ``ring_out``
+  south  M5     1     ``epoch_pulse``                                   x 15.12
+  south  M5     35    ``core_clk``, ``core_rst_n``, ``scan_en``,        x 100.08 to 103.34
+                      ``scan_in``, ``scan_out``
+  =====  =====  ====  ================================================  ===================
+
+- The supply pins are the same M9 straps, 1.6 um wide at a pitch of 10.8 um, laid
+  out again over the smaller outline.
+
 Open items
 ----------
 
