@@ -217,8 +217,10 @@ wrong records or hangs, and medium where it loses data only in a corner of its u
      - Run p18: each region's density against the plan at placement, and the
        global route's usage (31.7% of the resources, no overflow on any layer)
        before the detailed route. The first try's 15 um east strip lost its rows
-       beside the last column and was widened to 17 um. Run p19 gives the final
-       figures.
+       beside the last column and was widened to 17 um. In run p19 the placer held
+       the channels at 51 to 54% at placement (57% at the end) and filled the
+       strips to 68 to 71% (71 to 78%), the hash group ended at +6.7 ps against
+       B0's +13.6 ps, and the detailed route ended with no violation.
    * - C3
      - With 59 rows of 2.16 um a centred column starts 13.32 um above the core
        edge, 277.5 M4 tracks, so the macros' M4 pins fall between tracks.
@@ -235,9 +237,12 @@ wrong records or hangs, and medium where it loses data only in a corner of its u
      - C0 has its own make target (``make c0-signoff``), the outline is settled at
        placement and global route before any detailed route, and the build of A0,
        A1 and B0 stays as it is.
-     - One clean build of C0, timed by stage. A shared script that changes is shown
-       to leave A0's and B0's stage databases as they were, or those revisions are
-       built again to their released figures.
+     - One clean build of C0, timed by stage (run p20). Three shared scripts
+       changed for C0 (``flow/floorplan.tcl``, ``flow/place.tcl`` and
+       ``flow/eco_repair.tcl``), each with a setting that A0 and B0 leave empty.
+       Rerun on run p17's build, A0's floorplan, placement and repair and B0's
+       floorplan and placement gave databases equal byte for byte to the released
+       ones, so every later stage stamp stands.
    * - C5
      - The released repair route takes the clock nets' non-default rule off every
        net, because the router stalled on rule spacing between kept clock wires
@@ -254,4 +259,6 @@ wrong records or hangs, and medium where it loses data only in a corner of its u
      - ``make clock-rules`` (``flow/clock_rules.tcl``), after each route: on B0's
        released databases of run p17 it finds none on the first route and 9 of
        the 328 ruled nets on the repair route, the 2 that it drew again and 7 kept
-       beside new wires. Run p19 gives C0's.
+       beside new wires. On C0 (run p19) it finds none of the 330 ruled nets on
+       either route, and the repair route kept the rules and ended with no
+       violation.

@@ -189,3 +189,23 @@ rest on its typical-only Liberty view and are estimates.
      - 67,182 (A0), 67,142 (B0)
      - 11,040 cells (B0)
      - `p17_clean_build_three.rst`, ``img/p17_b0_floorplan.png``
+   * - p18
+     - C0's outline, five tries at placement, two to the clock tree, two to the global route; the register block beside the west pins with the epoch pin moved (try 5) taken on
+     - +30.8 (try 5, placement), -3.3 (try 5, global route)
+     - -3.3 (global route)
+     - +10.0 (try 5, global route)
+     - 0
+     - not run
+     - 67,040 (try 2, global route)
+     - 10,447 cells (try 5, placement)
+     - `p18_c0_outline.rst`, ``img/p18_c0_place_density.png``
+   * - p19
+     - C0 built from try 5 to its final database in C0's build folder; whole sign-off passes every check but ``record`` (no row yet), own checks pass but the routed SRAM advance at FF (49.9 ps, listed)
+     - +6.7 (sign-off)
+     - 0
+     - +5.5 (sign-off)
+     - 0
+     - 0 (router)
+     - 67,272
+     - 11,053 cells
+     - `p19_c0_build.rst`, ``img/p19_c0_final.png``, ``img/p19_c0_density.png``
