@@ -59,3 +59,23 @@ fre_b0,setup_slack_ns,0.008291
 fre_b0,synth_cells,57916
 fre_b0,timed_endpoints,56468
 fre_b0,wire_length_um,542699
+fre_c0,bench_cycles,25070
+fre_c0,bench_descriptors_per_cycle,1
+fre_c0,bench_idle_end_ns,22268.6
+fre_c0,bench_idle_start_ns,20490.6
+fre_c0,bench_load_end_ns,18337
+fre_c0,bench_load_start_ns,7669.85
+fre_c0,bench_workload_epochs,4
+fre_c0,cell_area_um2,11052.9
+fre_c0,core_area_um2,25194.2
+fre_c0,die_area_um2,26612.6
+fre_c0,excepted_endpoints,552
+fre_c0,exceptions,18
+fre_c0,hold_slack_ns,0.005537
+fre_c0,max_delays_ns,0.8889
+fre_c0,period_ns,0.8889
+fre_c0,power_mw,161.498
+fre_c0,setup_slack_ns,0.006732
+fre_c0,synth_cells,57916
+fre_c0,timed_endpoints,56390
+fre_c0,wire_length_um,556003
