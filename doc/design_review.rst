@@ -240,9 +240,9 @@ wrong records or hangs, and medium where it loses data only in a corner of its u
      - One clean build of C0, timed by stage (run p20). Three shared scripts
        changed for C0 (``flow/floorplan.tcl``, ``flow/place.tcl`` and
        ``flow/eco_repair.tcl``), each with a setting that A0 and B0 leave empty.
-       Rerun on run p17's build, A0's floorplan, placement and repair and B0's
-       floorplan and placement gave databases equal byte for byte to the released
-       ones, so every later stage stamp stands.
+       Rerun on run p17's build, A0's and B0's floorplan, placement and repair (with
+       B0's touch-up) gave databases equal byte for byte to the released ones, so
+       every later stage stamp stands, A1's included.
    * - C5
      - The released repair route takes the clock nets' non-default rule off every
        net, because the router stalled on rule spacing between kept clock wires

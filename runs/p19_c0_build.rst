@@ -123,4 +123,7 @@ figures: die 26,613 um\ :sup:`2`, core 25,194 um\ :sup:`2`, cells 11,053
 um\ :sup:`2`, wire 556,003 um, power 161.50 mW (37.41 mW of cells, 74.09 mW of the
 SRAM view, the specification's 50 mW; an estimate on the SRAM's typical-only view),
 setup +6.7 ps, hold +5.5 ps, static drop 1.36%, clock slew 30.4 ps, DRC on 56 of
-280 windows with no judged marker. The run with ``--record`` follows.
+280 windows with no judged marker. The run with ``--record`` then ended ``SIGNOFF
+PASS fre_c0: 28 passed`` and wrote the figures to ``runs/signoff.csv``, and the run
+with ``--release`` ended ``SIGNOFF PASS fre_c0: 29 passed``, its record check finding
+22 of 22 figures equal.
