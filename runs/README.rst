@@ -209,3 +209,13 @@ rest on its typical-only Liberty view and are estimates.
      - 67,272
      - 11,053 cells
      - `p19_c0_build.rst`, ``img/p19_c0_final.png``, ``img/p19_c0_density.png``
+   * - p20
+     - C0 from a clean clone by ``make c0-signoff`` (commit a87a3ae): databases equal to run p19's, whole sign-off PASS (29, record equal), own checks pass but the routed SRAM advance at FF (listed), hand-off views
+     - +6.7 (sign-off)
+     - 0
+     - +5.5 (sign-off)
+     - 0
+     - 0 (router)
+     - 67,272
+     - 11,053 cells
+     - `p20_c0_clean_build.rst`

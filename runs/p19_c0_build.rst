@@ -127,3 +127,28 @@ setup +6.7 ps, hold +5.5 ps, static drop 1.36%, clock slew 30.4 ps, DRC on 56 of
 PASS fre_c0: 28 passed`` and wrote the figures to ``runs/signoff.csv``, and the run
 with ``--release`` ended ``SIGNOFF PASS fre_c0: 29 passed``, its record check finding
 22 of 22 figures equal.
+
+DRC, three more draws
+---------------------
+
+Sign-off's DRC check alone (``--only drc``, ``-j 4``) with seeds 21 to 23 passed its
+three items in each draw, with no marker in a rule that sign-off judges. C0's die
+has 280 windows and each draw reads 56, where B0's had 330 and read 66, so the
+totals compare per window: about 680 markers a window in both. Against B0's draws
+of run p15 with the same seeds, the rules that moved most:
+
+=====  ================  ========================================================
+Seed   Total C0 (B0)     Rules, C0 (B0)
+=====  ================  ========================================================
+21     38,978 (44,803)   M4.S.5 843 (637), V5.M6.AUX.2 3,477 (2,919), GATE.S.1
+                         22 (0)
+22     38,355 (44,845)   M4.S.5 1,064 (743), V5.M6.AUX.2 3,440 (2,731), GATE.S.1
+                         22 (0)
+23     37,469 (45,743)   M4.S.5 918 (805), V5.M6.AUX.2 3,470 (3,120), GATE.S.1
+                         33 (0)
+=====  ================  ========================================================
+
+M4 spacing and the M5 to M6 vias rise with the denser routing, and ``GATE.S.1``
+(poly spacing between cells) appears in C0 and not in B0's draws. All three are
+classes that stock blocks break too and sign-off does not judge. Where the
+``GATE.S.1`` markers come from was not traced.
