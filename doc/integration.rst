@@ -300,6 +300,11 @@ changes for the chip:
   236.0 ps at FF (extracted), with the SRAM pins 88.3 to 128.5 ps ahead at SS and
   49.9 to 82.0 ps at FF, and C0's timing models give the port latencies.
 
+C0's hand-off views are written by ``make handoff HANDOFF_DESIGN=fre_c0`` from its
+final database of run p20, and each is read back and checked. C0 passes its whole
+sign-off (``--release`` included) but is not signed off, because its SRAM clock
+advance at FF is 0.1 ps under the plan's window (see the README).
+
 Open items
 ----------
 
