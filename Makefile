@@ -445,4 +445,4 @@ clean:
 
 # A1 stepping, its bench, the hand-off views of each revision, and the pictures
 include mk/a1.mk mk/a1_bench.mk mk/a1_eco.mk mk/handoff.mk mk/formal.mk mk/eco_repair.mk mk/pictures.mk mk/b0.mk \
-  mk/b0_bench.mk mk/b0_formal.mk mk/c0.mk mk/d0.mk mk/d0_lockstep.mk mk/d0_formal.mk
+  mk/b0_bench.mk mk/b0_formal.mk mk/c0.mk mk/d0.mk mk/d0_lockstep.mk mk/d0_formal.mk mk/d0_bench.mk
