@@ -12,7 +12,7 @@ export TOP THREADS PLATFORM_DIR TECH_LEF CELL_LEFS SRAM SRAM_LEF SRAM_LIB SLOW_L
 export DONT_USE RTL_FILES CLOCK_PS TIEHI TIELO SCAN_FLOP SCAN_TWIN SCAN_CORE_CHAINS SCAN_MAX_CHAIN
 export CORE_WIDTH CORE_HEIGHT CORE_MARGIN WEST_STRIP EAST_STRIP MACRO_HALO ROW_MIN_WIDTH TAP_CELL TAP_DISTANCE
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_LAYER_SIDES PIN_LAYER_ENDS POWER_LAYERS POWER_M6_PITCH ROOT_GATES PLACE_DENSITY CHANNEL_DENSITY
-export WEST_END_PORTS PORT_REGISTERS CLOSE_EDGE_GAPS
+export WEST_END_PORTS PORT_REGISTERS CLOSE_EDGE_GAPS SDC_DIR
 export SLEW_MARGIN CAP_MARGIN ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2 FILL_CELLS RCX_RULES GDS_ALLOW_EMPTY ECO_ROUNDS ECO_MARGIN ECO_HOLD_MARGIN
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_TRUNK_BUFFER CTS_PORT_BUFFER CTS_DELAY_STEP SRAM_LEAF_BUFFER SRAM_GATE_CELL SRAM_GATE_DRIVER SRAM_ADVANCE PORT_SKEW SETUP_MARGIN HOLD_MARGIN HOLD_CELLS
 
@@ -80,7 +80,7 @@ $(BUILD)/pdn/fre_pdn.odb: $(BUILD)/pdn/inputs.sha
 
 # placement
 $(BUILD)/place/inputs.sha: $(BUILD)/pdn/fre_pdn.odb FORCE
-	$(call stamp,$< flow/load.tcl flow/place.tcl flow/spares.tcl flow/stitch.tcl flow/reports.tcl flow/summary.tcl constraints/fre_func.sdc,$(PLACE_VARS))
+	$(call stamp,$< flow/load.tcl flow/place.tcl flow/spares.tcl flow/stitch.tcl flow/reports.tcl flow/summary.tcl $(SDC_DIR)/fre_func.sdc,$(PLACE_VARS))
 
 $(BUILD)/place/fre_place.odb: $(BUILD)/place/inputs.sha
 	$(call run,STAGE_DIR=$(@D) INPUT=$(BUILD)/pdn/fre_pdn.odb $(OPENROAD) flow/place.tcl,place)
@@ -88,21 +88,21 @@ $(BUILD)/place/fre_place.odb: $(BUILD)/place/inputs.sha
 
 # clock tree and timing repair
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/fre_place.odb FORCE
-	$(call stamp,$< flow/load.tcl flow/cts.tcl flow/clock_procs.tcl flow/sram_branch.tcl flow/reports.tcl constraints/fre_func.sdc,$(CTS_VARS))
+	$(call stamp,$< flow/load.tcl flow/cts.tcl flow/clock_procs.tcl flow/sram_branch.tcl flow/reports.tcl $(SDC_DIR)/fre_func.sdc,$(CTS_VARS))
 
 $(BUILD)/cts/fre_cts.odb: $(BUILD)/cts/inputs.sha
 	$(call run,STAGE_DIR=$(@D) INPUT=$(BUILD)/place/fre_place.odb $(OPENROAD) flow/cts.tcl,cts)
 	@cat $(@D)/clock_tree.txt
 
 # Each mode and corner is timed in a session of its own, as sign-off times it.
-$(BUILD)/cts/timing_%.txt: $(BUILD)/cts/fre_cts.odb flow/corner_timing.tcl constraints/fre_func.sdc constraints/fre_shift.sdc
+$(BUILD)/cts/timing_%.txt: $(BUILD)/cts/fre_cts.odb flow/corner_timing.tcl $(SDC_DIR)/fre_func.sdc $(SDC_DIR)/fre_shift.sdc
 	$(call run,STAGE_DIR=$(@D) INPUT=$< MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
 	  $(OPENROAD) flow/corner_timing.tcl,timing_$*)
 	@cat $@
 
 # global route and repair
 $(BUILD)/groute/inputs.sha: $(BUILD)/cts/fre_cts.odb FORCE
-	$(call stamp,$< flow/load.tcl flow/global_route.tcl constraints/fre_func.sdc,$(ROUTE_VARS) $(GROUTE_VARS))
+	$(call stamp,$< flow/load.tcl flow/global_route.tcl $(SDC_DIR)/fre_func.sdc,$(ROUTE_VARS) $(GROUTE_VARS))
 
 $(BUILD)/groute/fre_global_route.odb: $(BUILD)/groute/inputs.sha
 	$(call run,STAGE_DIR=$(@D) INPUT=$(BUILD)/cts/fre_cts.odb $(OPENROAD) flow/global_route.tcl,global_route)
@@ -121,7 +121,7 @@ $(BUILD)/route/fre_route.odb: $(BUILD)/route/inputs.sha
 
 # timing ECO on the routed database
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/fre_route.odb FORCE
-	$(call stamp,$< flow/load.tcl flow/eco.tcl flow/eco_apply.tcl constraints/fre_func.sdc,$(ECO_VARS))
+	$(call stamp,$< flow/load.tcl flow/eco.tcl flow/eco_apply.tcl $(SDC_DIR)/fre_func.sdc,$(ECO_VARS))
 
 $(BUILD)/eco/fre_eco.odb: $(BUILD)/eco/inputs.sha
 	$(call run,STAGE_DIR=$(@D) INPUT=$(BUILD)/route/fre_route.odb $(OPENROAD) flow/eco.tcl,eco)
@@ -145,7 +145,7 @@ $(BUILD)/final/fre_final.gds: $(BUILD)/final/fre_final.odb
 	  -r $(FLOW_HOME)/util/def2stream.py,gds)
 	@test -s $@
 
-$(BUILD)/final/timing_%.txt: $(BUILD)/final/fre_final.odb flow/corner_timing.tcl constraints/fre_func.sdc constraints/fre_shift.sdc
+$(BUILD)/final/timing_%.txt: $(BUILD)/final/fre_final.odb flow/corner_timing.tcl $(SDC_DIR)/fre_func.sdc $(SDC_DIR)/fre_shift.sdc
 	$(call run,STAGE_DIR=$(@D) INPUT=$< SPEF=$(BUILD)/final/fre_final.spef MODE=$(word 1,$(subst _, ,$*)) \
 	  CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/corner_timing.tcl,timing_$*)
 	@cat $@
@@ -200,7 +200,7 @@ targets: $(TARGETS_DB) $(BUILD)/cts/fre_cts.odb $(foreach corner,SS FF,$(BUILD)/
 	  $(foreach corner,SS FF,--routed-advance $(BUILD)/final/sram_advance_$(corner).txt) $(TARGETS_ARGS)
 
 # The clock tree stage's advance rests on placement parasitics, and the routed tree can lie later.
-$(BUILD)/final/sram_advance_%.txt: $(BUILD)/final/fre_final.odb flow/sram_advance.tcl flow/clock_procs.tcl constraints/fre_func.sdc
+$(BUILD)/final/sram_advance_%.txt: $(BUILD)/final/fre_final.odb flow/sram_advance.tcl flow/clock_procs.tcl $(SDC_DIR)/fre_func.sdc
 	$(call run,INPUT=$< SPEF=$(BUILD)/final/fre_final.spef CORNER=$* OUT=$@ $(OPENROAD) flow/sram_advance.tcl,sram_advance_$*)
 	@grep '^advance at' $@
 
@@ -208,7 +208,7 @@ $(BUILD)/final/sram_advance_%.txt: $(BUILD)/final/fre_final.odb flow/sram_advanc
 # slew at TT, advance at SS and FF
 # sram_gates_rule(stage, database, parasitics)
 define sram_gates_rule
-$(BUILD)/sram_gates/$(1)_%.txt: $(BUILD)/$(2) flow/sram_gates.tcl flow/clock_procs.tcl constraints/fre_func.sdc
+$(BUILD)/sram_gates/$(1)_%.txt: $(BUILD)/$(2) flow/sram_gates.tcl flow/clock_procs.tcl $(SDC_DIR)/fre_func.sdc
 	$$(call run,INPUT=$$< PARASITICS=$(3) SPEF=$(BUILD)/final/fre_final.spef CORNER=$$* TT_LIBS="$$(TT_LIBS)" OUT=$$@ \
 	  $$(OPENROAD) flow/sram_gates.tcl,sram_gates_$(1)_$$*)
 	@tail -1 $$@

@@ -37,6 +37,8 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFL
 DESIGN_JSON ?= design.json
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 CLOCK_PS := 888.9
+# folder of the constraints by mode that every stage reads (D0 makes its own at its period)
+SDC_DIR := constraints
 TIEHI := TIEHIx1_ASAP7_75t_$(PRIMARY_TAG) H
 TIELO := TIELOx1_ASAP7_75t_$(PRIMARY_TAG) L
 SYNTH_VARS := TOP RTL_FILES VT_LIST DONT_USE CLOCK_PS TIEHI TIELO THREADS

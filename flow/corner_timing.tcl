@@ -13,7 +13,7 @@ if {[info exists ::env(SPEF)]} {
 }
 
 set ::clock_tree_built 1
-read_sdc constraints/fre_$::env(MODE).sdc
+read_sdc $::env(SDC_DIR)/fre_$::env(MODE).sdc
 set_propagated_clock [all_clocks]
 
 # OpenSTA passes no clock edge through a clock gate whose test enable is held high, which would

@@ -1,7 +1,7 @@
 # Clock tree: root gates at the top, SRAM clocks ahead of the register leaves, repair at SS and FF
 set load_corners {SS FF}
 source $::env(FLOW_DIR)/load.tcl
-read_sdc constraints/fre_func.sdc
+read_sdc $::env(SDC_DIR)/fre_func.sdc
 source /opt/signoff/sdc.tcl
 
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -376,7 +376,7 @@ if {[dict size $port_gates] > 0 && $::env(SRAM_GATE_DRIVER) ne ""} {
 # enable is left free while hold is repaired, so that the shift paths from flop to flop are mended
 # with the functional ones.
 set ::clock_tree_built 1
-read_sdc constraints/fre_func.sdc
+read_sdc $::env(SDC_DIR)/fre_func.sdc
 estimate_parasitics -placement
 set before [llength [$block getInsts]]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 10

@@ -15,7 +15,7 @@ foreach corner $load_corners {
   read_spef -corner $corner $out/fre_route.spef
 }
 set ::clock_tree_built 1
-read_sdc constraints/fre_func.sdc
+read_sdc $::env(SDC_DIR)/fre_func.sdc
 set_propagated_clock [all_clocks]
 # The SDC's port loads come after the first reading and are timed only once it is read again.
 foreach corner $load_corners {

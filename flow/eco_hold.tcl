@@ -11,7 +11,7 @@ foreach corner $load_corners {
   read_spef -corner $corner $::env(SPEF)
 }
 set ::clock_tree_built 1
-read_sdc constraints/fre_func.sdc
+read_sdc $::env(SDC_DIR)/fre_func.sdc
 set_propagated_clock [all_clocks]
 foreach corner $load_corners {
   read_spef -corner $corner $::env(SPEF)

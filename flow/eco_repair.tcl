@@ -3,7 +3,7 @@ set load_corners {SS FF}
 source $::env(FLOW_DIR)/load.tcl
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
-read_sdc constraints/fre_func.sdc
+read_sdc $::env(SDC_DIR)/fre_func.sdc
 set_propagated_clock [all_clocks]
 set out $::env(STAGE_DIR)
 

@@ -16,7 +16,7 @@ source $::env(FLOW_DIR)/load.tcl
 source /opt/signoff/sdc.tcl
 read_spef $::env(SPEF)
 set ::clock_tree_built 1
-read_sdc constraints/fre_func.sdc
+read_sdc $::env(SDC_DIR)/fre_func.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 

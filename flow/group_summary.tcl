@@ -1,11 +1,11 @@
 # Worst setup slack by path group, with the largest slew on that path
 
-# Each group is found by its start or end registers.
+# Each group is found by its start or end registers. The hash group takes D0's partial sums too.
 proc path_group_targets {} {
   return [list \
     merge_loop -to [get_cells -quiet {u_merge*.u_cell_q*}] \
     sram_read -from [get_cells -quiet -filter "ref_name == $::env(SRAM)" *] \
-    hash -to [get_cells -quiet {u_merge*.h_index_q* u_filter.h_* u_lane*.hash_q*}] \
+    hash -to [get_cells -quiet {u_merge*.h_index_q* u_filter.h_* u_lane*.hash_q* u_merge*.i1_partial_q* u_filter.i1_partial_q* u_lane*.raw_partial_q*}] \
     gate_enables -to [get_pins -quiet {u_merge*.u_gate_*.u_cell/ENA u_filter.g_port_clock*.u_gate_*.u_cell/ENA}] \
     port_inputs -from [all_inputs -no_clocks] \
     port_outputs -to [all_outputs]]

@@ -12,7 +12,7 @@ foreach corner $load_corners {
   read_spef -corner $corner $::env(SPEF)
 }
 set ::clock_tree_built 1
-read_sdc constraints/fre_$mode.sdc
+read_sdc $::env(SDC_DIR)/fre_$mode.sdc
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp -digits 4 $out
 

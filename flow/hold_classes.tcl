@@ -6,7 +6,7 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 
 set ::clock_tree_built 1
-read_sdc constraints/fre_func.sdc
+read_sdc $::env(SDC_DIR)/fre_func.sdc
 set_propagated_clock [all_clocks]
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)

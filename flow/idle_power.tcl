@@ -21,7 +21,7 @@ file mkdir $::env(STAGE_DIR)
 # typical corner
 set load_corners {TT}
 source $::env(FLOW_DIR)/load.tcl
-read_sdc constraints/fre_func.sdc
+read_sdc $::env(SDC_DIR)/fre_func.sdc
 
 # parasitics
 if {$spef ne ""} {

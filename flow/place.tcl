@@ -1,6 +1,6 @@
 # Placement: global placement with a density limit in the table channels, repair and legalisation
 source $::env(FLOW_DIR)/load.tcl
-read_sdc constraints/fre_func.sdc
+read_sdc $::env(SDC_DIR)/fre_func.sdc
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5

@@ -53,7 +53,7 @@ $(A1_DIR)/final/fre_final.gds: $(A1_DIR)/final/fre_final.odb
 	  -r $(FLOW_HOME)/util/def2stream.py,gds)
 	@test -s $@
 
-$(A1_DIR)/final/timing_%.txt: $(A1_DIR)/final/fre_final.odb flow/corner_timing.tcl constraints/fre_func.sdc constraints/fre_shift.sdc
+$(A1_DIR)/final/timing_%.txt: $(A1_DIR)/final/fre_final.odb flow/corner_timing.tcl $(SDC_DIR)/fre_func.sdc $(SDC_DIR)/fre_shift.sdc
 	$(call run,STAGE_DIR=$(@D) INPUT=$< SPEF=$(A1_DIR)/final/fre_final.spef MODE=$(word 1,$(subst _, ,$*)) \
 	  CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/corner_timing.tcl,timing_$*)
 	@cat $@

@@ -4,11 +4,12 @@
 #                      and the constraints at D0's period
 #   make d0-function   sign-off's lock, design and bench checks of D0's RTL
 #   make d0-ci         the lock and design checks that CI runs
+#   make d0-place      any stage or check of the flow, run on D0's copy into build/fre_d0
 
 D0_DIR := build/fre_d0
 D0_RTL_PATCH := d0/rtl.patch
 D0_PATCH := patch -d $(D0_DIR) -p1 --forward --fuzz=0 --no-backup-if-mismatch --reject-file=-
-D0_PERIOD_PS := 800
+include d0/flow.mk
 D0_RTL_FILES := $(addprefix $(D0_DIR)/rtl/,$(notdir $(RTL_FILES)))
 
 # D0's RTL is the design under test of the lockstep run once its patch exists.
@@ -56,7 +57,14 @@ d0-function: d0-sources
 d0-ci: d0-sources
 	signoff run signoff/fre_d0.toml --only lock,design --out build/signoff/ci_d0
 
-# synthesis of D0's RTL with D0's clock, into D0's folder
+# flow stages and checks of D0, by B0's flow with C0's outline, at D0's clock and constraints
 D0_THREADS := 8
-d0-synth: d0-sources
-	$(MAKE) --no-print-directory BUILD=$(D0_DIR) THREADS=$(D0_THREADS) DESIGN_JSON=d0/design.json CLOCK_PS=$(D0_PERIOD_PS) synth
+D0_MAKE = $(MAKE) --no-print-directory BUILD=$(D0_DIR) THREADS=$(D0_THREADS) DESIGN_JSON=d0/design.json \
+  SIGNOFF_CONFIG=signoff/fre_d0.toml POWER_TB=$(D0_DIR)/tb/fre_power_tb.sv CLOCK_LONG_LEAF=split HOLD_TOUCH_UP=1 \
+  CLOCK_PS=$(D0_PERIOD_PS) SDC_DIR=$(D0_CONSTRAINTS) $(D0_SETTINGS)
+
+D0_FLOW_TARGETS := $(B0_TARGETS)
+.PHONY: $(addprefix d0-,$(D0_FLOW_TARGETS))
+
+$(addprefix d0-,$(D0_FLOW_TARGETS)): d0-%: d0-sources
+	$(D0_MAKE) $*

@@ -25,7 +25,7 @@ REPAIR_TIMING := $(foreach mode,func shift,$(foreach corner,SS FF,timing_$(mode)
 repair: $(BUILD)/repair/repair_summary.txt
 
 $(BUILD)/repair/inputs.sha: $(BUILD)/eco/fre_eco.odb FORCE
-	$(call stamp,$< $(BUILD)/eco/eco_swaps.txt flow/load.tcl flow/eco_repair.tcl flow/eco_repair_extract.tcl flow/eco_repair_clocks.tcl flow/clock_procs.tcl constraints/fre_func.sdc,$(REPAIR_VARS))
+	$(call stamp,$< $(BUILD)/eco/eco_swaps.txt flow/load.tcl flow/eco_repair.tcl flow/eco_repair_extract.tcl flow/eco_repair_clocks.tcl flow/clock_procs.tcl $(SDC_DIR)/fre_func.sdc,$(REPAIR_VARS))
 
 # The routed database is extracted in a session of its own, and the repair reads the SPEF.
 $(BUILD)/repair/before/fre_eco.spef: $(BUILD)/repair/inputs.sha
@@ -79,11 +79,11 @@ $(BUILD)/repair/after/clock_actions.list: $(BUILD)/repair/after/fre_repair.spef 
 	$(call run,INPUT=$(BUILD)/repair/fre_repair.odb SPEF=$< TT_LIBS="$(TT_LIBS)" CLOCK_SLEW_TARGET=$(CLOCK_SLEW_LIMIT) \
 	  SWAP_DISTANCE=$(SWAP_DISTANCE) CLOCK_LONG_LEAF=$(CLOCK_LONG_LEAF) CLOCK_ACTIONS=$@ $(OPENROAD) flow/eco_repair_clocks.tcl,clocks)
 
-$(BUILD)/repair/before/timing_%.txt: $(BUILD)/repair/before/fre_eco.spef flow/corner_timing.tcl constraints/fre_func.sdc constraints/fre_shift.sdc
+$(BUILD)/repair/before/timing_%.txt: $(BUILD)/repair/before/fre_eco.spef flow/corner_timing.tcl $(SDC_DIR)/fre_func.sdc $(SDC_DIR)/fre_shift.sdc
 	$(call run,STAGE_DIR=$(@D) INPUT=$(BUILD)/eco/fre_eco.odb SPEF=$< MODE=$(word 1,$(subst _, ,$*)) \
 	  CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/corner_timing.tcl,timing_$*)
 
-$(BUILD)/repair/after/timing_%.txt: $(BUILD)/repair/after/fre_repair.spef flow/corner_timing.tcl constraints/fre_func.sdc constraints/fre_shift.sdc
+$(BUILD)/repair/after/timing_%.txt: $(BUILD)/repair/after/fre_repair.spef flow/corner_timing.tcl $(SDC_DIR)/fre_func.sdc $(SDC_DIR)/fre_shift.sdc
 	$(call run,STAGE_DIR=$(@D) INPUT=$(BUILD)/repair/fre_repair.odb SPEF=$< MODE=$(word 1,$(subst _, ,$*)) \
 	  CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/corner_timing.tcl,timing_$*)
 
@@ -98,7 +98,7 @@ SRAM_ADVANCE_MIN := 50
 
 $(BUILD)/hold/inputs.sha: $(BUILD)/repair/fre_repair.odb $(BUILD)/repair/after/fre_repair.spef FORCE
 	$(call stamp,$< $(BUILD)/repair/after/fre_repair.spef flow/load.tcl flow/eco_hold.tcl flow/eco_apply.tcl \
-	  flow/clock_procs.tcl constraints/fre_func.sdc,HOLD_TOUCH_UP SRAM_ADVANCE_MIN ECO_ROUNDS ECO_MARGIN ECO_HOLD_MARGIN \
+	  flow/clock_procs.tcl $(SDC_DIR)/fre_func.sdc,HOLD_TOUCH_UP SRAM_ADVANCE_MIN ECO_ROUNDS ECO_MARGIN ECO_HOLD_MARGIN \
 	  SCAN_CORE_CHAINS)
 
 $(BUILD)/hold/fre_hold.odb: $(BUILD)/hold/inputs.sha
@@ -115,7 +115,7 @@ $(BUILD)/hold/fre_hold.odb: $(BUILD)/hold/inputs.sha
 $(BUILD)/hold/fre_hold.spef: $(BUILD)/hold/fre_hold.odb flow/eco_repair_extract.tcl
 	$(call run,INPUT=$< SPEF=$@ $(OPENROAD) flow/eco_repair_extract.tcl,extract)
 
-$(BUILD)/hold/timing_%.txt: $(BUILD)/hold/fre_hold.spef flow/corner_timing.tcl constraints/fre_func.sdc constraints/fre_shift.sdc
+$(BUILD)/hold/timing_%.txt: $(BUILD)/hold/fre_hold.spef flow/corner_timing.tcl $(SDC_DIR)/fre_func.sdc $(SDC_DIR)/fre_shift.sdc
 	$(call run,STAGE_DIR=$(@D) INPUT=$(BUILD)/hold/fre_hold.odb SPEF=$< MODE=$(word 1,$(subst _, ,$*)) \
 	  CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/corner_timing.tcl,timing_$*)
 

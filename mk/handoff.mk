@@ -27,7 +27,13 @@ HANDOFF_UNTIMED_fre := desc_flags* scan_en
 HANDOFF_UNTIMED_fre_a1 := desc_flags[1] desc_flags[2] desc_flags[3] scan_en
 HANDOFF_UNTIMED_fre_b0 := $(HANDOFF_UNTIMED_fre_a1)
 HANDOFF_UNTIMED_fre_c0 := $(HANDOFF_UNTIMED_fre_a1)
+HANDOFF_UNTIMED_fre_d0 := $(HANDOFF_UNTIMED_fre_a1)
 HANDOFF_UNTIMED ?= $(HANDOFF_UNTIMED_$(HANDOFF_DESIGN))
+
+# D0's constraints are the released ones at its own period, made in its build folder.
+ifeq ($(HANDOFF_DESIGN),fre_d0)
+SDC_DIR := build/fre_d0/constraints
+endif
 
 # Each check is first given a view with one fault and must reject it. Where the view has ports, the
 # fault is a missing port.
@@ -81,7 +87,7 @@ $(handoff_name)_nominal.spef $(handoff_name).lef $(handoff_name).v $(handoff_nam
 	$(call handoff_run,INPUT=$(HANDOFF_ODB) $(OPENROAD) flow/handoff.tcl,views)
 
 $(handoff_name)_%.sdc $(handoff_checks)/sdc_%_setup.txt $(handoff_checks)/sdc_%_timing.txt &: $(handoff_name)_nominal.spef \
-  flow/load.tcl flow/handoff_sdc.tcl constraints/fre_%.sdc
+  flow/load.tcl flow/handoff_sdc.tcl $(SDC_DIR)/fre_%.sdc
 	$(call handoff_run,INPUT=$(HANDOFF_ODB) SPEF=$< MODE=$* HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
 	  $(OPENROAD) flow/handoff_sdc.tcl,sdc_$*)
 
