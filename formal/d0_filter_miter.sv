@@ -3,8 +3,10 @@
 // Both units take the same encode clock, the same salts and the same read data, and the SRAM macros
 // are cut. Inputs come from flops on the core clock, as in fre_top. With D0_UNDER_TEST defined, the
 // copy is D0's unit, which hashes partial sums made at I1 and gives its activity one edge early,
-// for the top's pipeline_active_q, which the miter holds as the top does.
+// for the top's pipeline_active_q, which the miter holds as the top does. A step is one core cycle,
+// because the script turns the encode gate into a clock enable.
 module d0_filter_miter (
+  input logic          core_clk,
   input logic          rst,
   input logic          encode_enable,
   input logic          i0_valid,
@@ -13,17 +15,6 @@ module d0_filter_miter (
   input logic          salt_write,
   input logic [2703:0] salt_data
 );
-
-  logic core_clk;
-  logic first_step;
-
-  formal_clocks u_clocks (
-    .ring_clk   (1'b0),
-    .core_rst_n (1'b0),
-    .ring_rst_n (1'b0),
-    .core_clk   (core_clk),
-    .first_step (first_step)
-  );
 
   // input flops and the salt words
   logic          rst_q;

@@ -31,6 +31,21 @@ MUTANTS = {
 """,
 }
 
+# D0 keeps only the data register here, because each salt slice holds its own word number.
+D0_SALT_REGISTERS = """\
+    if (access_write && salt_address) begin
+      salt_data_q <= access_data;
+    end
+"""
+
+D0_MUTANTS = {
+    "d0_salt_data_inverted": """\
+    if (!(access_write && salt_address)) begin
+      salt_data_q <= access_data;
+    end
+""",
+}
+
 MODULE_LINE = "module fre_regs (\n"
 
 
@@ -43,7 +58,7 @@ def replace_once(text, old, new, what):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("mutant", choices=sorted(MUTANTS))
+    parser.add_argument("mutant", choices=sorted(MUTANTS) + sorted(D0_MUTANTS))
     parser.add_argument("source")
     parser.add_argument("output")
     args = parser.parse_args()
@@ -52,7 +67,10 @@ def main():
         text = source.read()
 
     text = replace_once(text, MODULE_LINE, "module fre_regs_mutant (\n", "the module line")
-    text = replace_once(text, SALT_REGISTERS, MUTANTS[args.mutant], "the salt register block")
+    if args.mutant in D0_MUTANTS:
+        text = replace_once(text, D0_SALT_REGISTERS, D0_MUTANTS[args.mutant], "D0's salt data register")
+    else:
+        text = replace_once(text, SALT_REGISTERS, MUTANTS[args.mutant], "the salt register block")
 
     with open(args.output, "w") as output:
         output.write(f"// {args.source} with mutant {args.mutant}, written by formal/mutate.py\n")

@@ -22,22 +22,54 @@ D0_FORMAL_STAGES ?= $(if $(filter $(D0_RTL_FILES),$(D0_FORMAL_TEST_FILES)),d0,b0
 D0_FORMAL_DEFINE = $(if $(filter d0,$(D0_FORMAL_STAGES)),-D D0_UNDER_TEST,// B0 register stages)
 
 # proof: sby tasks that must pass
-D0_FORMAL_PROOFS := ingress export regs salt filter
+D0_FORMAL_PROOFS := ingress export regs salt filter merge peel
 D0_FORMAL_TASKS_ingress := prove
 D0_FORMAL_TASKS_export := prove reach
 D0_FORMAL_TASKS_regs := prove reach
 D0_FORMAL_TASKS_salt := filter table_0 table_1 table_2 reach
 D0_FORMAL_TASKS_filter := prove reach
+D0_FORMAL_TASKS_merge := pipeline decode key count packets bytes cell code outputs reach
+D0_FORMAL_TASKS_peel := prove reach
 
 # case: the proof that must reject it, and its task there. Each case has a patch for D0's RTL and one
 # for B0's (_b0), so that the harness is seen to reject a bad copy with B0 under test as well.
 D0_FORMAL_CASE_SUFFIX = $(if $(filter b0,$(D0_FORMAL_STAGES)),_b0)
-D0_FORMAL_CASES := ingress_busy export_full_guard regs_carry salt_gated_copy filter_key_late
+D0_FORMAL_CASES := ingress_busy export_full_guard regs_carry salt_gated_copy salt_word_load filter_key_late \
+  merge_read_late peel_removal_short
 D0_FORMAL_CASE_ingress_busy := ingress busy
 D0_FORMAL_CASE_export_full_guard := export full_guard
 D0_FORMAL_CASE_regs_carry := regs carry
 D0_FORMAL_CASE_salt_gated_copy := salt gated_copy
+D0_FORMAL_CASE_salt_word_load := salt word_load
 D0_FORMAL_CASE_filter_key_late := filter key_late
+D0_FORMAL_CASE_merge_read_late := merge read_late
+D0_FORMAL_CASE_peel_removal_short := peel removal_short
+
+# D0's own copies of B0's gate, encoder and register proofs. They name D0's registers, so they run
+# only with D0 under test, on the files under test as they are. B0's own run in mk/b0_formal.mk.
+ifeq ($(D0_FORMAL_STAGES),d0)
+D0_FORMAL_PROOFS += gates encoder regs_mutant
+D0_FORMAL_TASKS_gates := prove reach
+D0_FORMAL_TASKS_encoder := prove
+D0_FORMAL_TASKS_regs_mutant := $(addprefix words_,$(FORMAL_SLICES)) reach
+D0_FORMAL_CASES += gates_peel_term gates_late_enable gates_gate_open gates_scan_ignored encoder_drop_merge \
+  regs_mutant_late
+D0_FORMAL_CASE_gates_peel_term := gates peel_term
+D0_FORMAL_CASE_gates_late_enable := gates late_enable
+D0_FORMAL_CASE_gates_gate_open := gates gate_open
+D0_FORMAL_CASE_gates_scan_ignored := gates scan_ignored
+D0_FORMAL_CASE_PATCH_gates_late_enable := tests/cases/d0_rtl_late_enable.patch
+D0_FORMAL_CASE_PATCH_gates_gate_open := tests/cases/d0_rtl_gate_open.patch
+D0_FORMAL_CASE_PATCH_gates_scan_ignored := tests/cases/d0_rtl_scan_ignored.patch
+D0_FORMAL_CASE_encoder_drop_merge := encoder drop_merge
+D0_FORMAL_CASE_regs_mutant_late := regs_mutant late
+D0_FORMAL_MUTANTS := $(D0_FORMAL_DIR)/mutants/d0_salt_data_inverted/fre_regs_mutant.sv
+endif
+
+# fre_regs of the files under test with a salt data mutant of formal/mutate.py
+$(D0_FORMAL_DIR)/mutants/%/fre_regs_mutant.sv: $(D0_FORMAL_DIR)/main/renamed.stamp formal/mutate.py
+	@mkdir -p $(@D)
+	python3 formal/mutate.py $* $(D0_FORMAL_DIR)/main/rtl/fre_regs.sv $@
 
 .PHONY: d0-formal d0-formal-cases
 
@@ -73,14 +105,17 @@ $(D0_FORMAL_DIR)/main/renamed.stamp: $(D0_FORMAL_DIR)/main/test_files.sha d0/loc
 	@echo "$(@D): $(D0_FORMAL_STAGES) stages under test"
 	touch $@
 
-# Each bad copy is the RTL under test with its case's patch.
+# Each bad copy is the RTL under test with its case's patch, tests/cases/d0_proof_<case>.patch unless
+# D0_FORMAL_CASE_PATCH_<case> names one of the bench's bad copies.
+d0_formal_case_patch = $(or $(D0_FORMAL_CASE_PATCH_$(1)),tests/cases/d0_proof_$(1)$(D0_FORMAL_CASE_SUFFIX).patch)
+
 define d0_formal_case
 $(D0_FORMAL_DIR)/cases/$(1)/renamed.stamp: $(D0_FORMAL_DIR)/main/test_files.sha \
-  tests/cases/d0_proof_$(1)$(D0_FORMAL_CASE_SUFFIX).patch d0/lockstep_rename.py
+  $(call d0_formal_case_patch,$(1)) d0/lockstep_rename.py
 	rm -rf $$(@D)
 	mkdir -p $$(@D)/rtl
 	cp $(D0_FORMAL_TEST_FILES) $$(@D)/rtl
-	$(D0_FORMAL_PATCH) -d $$(@D) -i $$(abspath tests/cases/d0_proof_$(1)$(D0_FORMAL_CASE_SUFFIX).patch) < /dev/null
+	$(D0_FORMAL_PATCH) -d $$(@D) -i $$(abspath $(call d0_formal_case_patch,$(1))) < /dev/null
 	$$(call d0_formal_renamed,$$(@D))
 	touch $$@
 endef
@@ -89,7 +124,7 @@ $(foreach case,$(D0_FORMAL_CASES),$(eval $(call d0_formal_case,$(case))))
 
 # Every task must pass. A proof that fails, stays undecided at its depth, times out (300 s) or
 # misses a cover makes sby fail, and the count of passes is checked as well.
-d0-formal: $(D0_FORMAL_REFERENCE)/sources.patched $(D0_FORMAL_DIR)/main/renamed.stamp
+d0-formal: $(D0_FORMAL_REFERENCE)/sources.patched $(D0_FORMAL_DIR)/main/renamed.stamp $(D0_FORMAL_MUTANTS)
 	@mkdir -p $(D0_FORMAL_DIR)/runs
 	@start=$$(date +%s); failed=0; \
 	  prove() { \
@@ -118,13 +153,12 @@ d0-formal-cases: $(D0_FORMAL_REFERENCE)/sources.patched \
 	    log=$(D0_FORMAL_DIR)/runs/case_$$1.log; \
 	    $(D0_FORMAL_SBY) --prefix $(D0_FORMAL_DIR)/runs/$$2 formal/d0_$$2.sby $$3 > $$log 2>&1 || true; \
 	    if grep -q 'DONE (FAIL, rc=0)' $$log && grep -q "_$$3\] summary: *counterexample trace:" $$log; then \
-	      echo "d0-formal rejects tests/cases/d0_proof_$$1$(D0_FORMAL_CASE_SUFFIX).patch: $$(grep -m1 'summary: *failed assertion' $$log \
-	        | sed 's/.*summary: *//')"; \
+	      echo "d0-formal rejects $$4: $$(grep -m1 'summary: *failed assertion' $$log | sed 's/.*summary: *//')"; \
 	    else \
 	      grep -E 'summary: (engine|failed|counterexample)|DONE|ERROR' $$log || true; \
-	      echo "d0-formal does not reject tests/cases/d0_proof_$$1$(D0_FORMAL_CASE_SUFFIX).patch, log $$log"; failed=$$((failed + 1)); \
+	      echo "d0-formal does not reject $$4, log $$log"; failed=$$((failed + 1)); \
 	    fi; \
 	  }; \
-	  $(foreach case,$(D0_FORMAL_CASES),reject $(case) $(D0_FORMAL_CASE_$(case));) \
+	  $(foreach case,$(D0_FORMAL_CASES),reject $(case) $(D0_FORMAL_CASE_$(case)) $(call d0_formal_case_patch,$(case));) \
 	  [ $$failed -eq 0 ] || { echo "d0-formal-cases: $$failed of $(words $(D0_FORMAL_CASES)) cases not rejected"; exit 1; }; \
 	  echo "d0-formal-cases: $(words $(D0_FORMAL_CASES)) cases rejected on $(D0_FORMAL_STAGES) stages"
