@@ -865,9 +865,23 @@ floors at placement and at the clock tree, the proofs, and the size. In short:
   increment, equal modulo 2\ :sup:`35`.
 
 The stage table adds about 713 flops (5.5%) and 1,800 other cells, about 4% of B0's
-final cell area, by estimate. The region densities are set again from D0's
-synthesis, with a placement region for each slice so that its new flops and hash
-trees stay in its channel (design review D5). Those figures are not set yet.
+final cell area, by estimate. Synthesis gives 13,667 flops and 9,326.5 um\ :sup:`2`
+(B0 12,967 and 8,801.0).
+
+D0 is placed with C0's settings. The plan asked for a placement region for each
+slice (design review D5), and run p26 tried two kinds. The installed global placer
+takes a region as a hard fence and treats the regions as blocked for every other
+cell. With regions over the core's full height the rest of the block diverged in the
+pockets beside the columns, and with regions up to the top of the columns the logic
+between slices (the peel's read data to the other lanes and to ``u_peel``) went to
+the north and east strips, and the placement ended 174 ps short. Without regions the
+placement ends at -1.0 ps with the channels at 49 to 52%, but merge unit 1's key
+pipeline and peel data sit in channel 2, and their wires to its set A SRAMs cross the
+column pair east of channel 1 on M6, the only horizontal layer over a column. D0
+therefore keeps 15% of M3 to M7 in reserve in the global route where C0 keeps 25%,
+since no cell pins lie over a column. The ``rec_ready`` captures in the export
+buffer are ten gates from the pin, so an input register's clock may lie up to 60 ps
+past the mean register latency in D0 (30 ps in C0).
 
 Power is expected near 183 mW in sign-off's full-load window: cells about 45 mW,
 the SRAM view about 82 mW (74.09 mW in C0 at 888.9 ps, scaled with the clock) and

@@ -5,6 +5,7 @@
 #   make d0-function   sign-off's lock, design and bench checks of D0's RTL
 #   make d0-ci         the lock and design checks that CI runs
 #   make d0-place      any stage or check of the flow, run on D0's copy into build/fre_d0
+#   make d0-signoff    D0 from a clean checkout: final database, own checks, sign-off and hand-off views
 
 D0_DIR := build/fre_d0
 D0_RTL_PATCH := d0/rtl.patch
@@ -68,3 +69,23 @@ D0_FLOW_TARGETS := $(B0_TARGETS)
 
 $(addprefix d0-,$(D0_FLOW_TARGETS)): d0-%: d0-sources
 	$(D0_MAKE) $*
+
+PICTURE_D0_DB ?= $(D0_DIR)/final/fre_final.odb
+.PHONY: d0-floorplan-picture d0-signoff
+d0-floorplan-picture:
+	@test -s $(PICTURE_D0_DB) || $(MAKE) --no-print-directory d0-final
+	$(call floorplan_picture,$(PICTURE_D0_DB),Sorell-FRE D0 final database of run $(PICTURE_RUN),$(PICTURE_RUN)_d0_floorplan.png)
+
+# D0's whole build and sign-off, in the order of C0's, with the lockstep run and the unit proofs
+D0_OWN_CHECKS := repair clock-rules clock-rules-case sram-gates edge-fill check spares-final scan-shift-final targets xcheck \
+  idle-power gates gates-cases formal formal-cases lockstep lockstep-cases
+d0-signoff:
+	@mkdir -p build; rm -f build/d0_failed.txt
+	@$(MAKE) --no-print-directory d0-final || echo "final" >> build/d0_failed.txt
+	-@for target in $(D0_OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory d0-$$target || echo "d0-$$target" >> build/d0_failed.txt; \
+	  done
+	-$(MAKE) --no-print-directory d0-floorplan-picture PICTURE_RUN=signoff || echo "d0-floorplan-picture" >> build/d0_failed.txt
+	-signoff run -j $(D0_THREADS) signoff/fre_d0.toml --out build/signoff/fre_d0 || echo "signoff-fre_d0" >> build/d0_failed.txt
+	-$(MAKE) --no-print-directory handoff HANDOFF_DESIGN=fre_d0 || echo "handoff-fre_d0" >> build/d0_failed.txt
+	@if [ -s build/d0_failed.txt ]; then echo "failed: $$(tr '\n' ' ' < build/d0_failed.txt)"; exit 1; fi

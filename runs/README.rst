@@ -269,3 +269,13 @@ rest on its typical-only Liberty view and are estimates.
      - not run
      - not run
      - `p25_d0_bench_800.rst`
+   * - p26
+     - D0 placed with C0's settings, clock tree with 60 ps port skew, global route with 15% reserve (commit 82c5671 and d0/flow.mk); two placements with slice regions dropped (one diverged, one ended at -173.9 ps); A0, B0 and C0 placement, clock tree and global route byte-equal to their releases
+     - -41.3 (global route, after repair)
+     - -4,050
+     - +10.0 (global route)
+     - 0 (18 rounds)
+     - not run
+     - not run
+     - not run
+     - `p26_d0_placement.rst`
