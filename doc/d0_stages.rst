@@ -716,9 +716,13 @@ Open points
 
 - The three ``u_regs`` status registers keep ``rec_ready`` in the east block, where
   a strict reading would have only the record register and one flag on it.
-- Regions for each slice rest on the installed global placer keeping instances
-  inside their region, which one placement must confirm before the densities are set.
+- Regions for each slice were tried in run p26 and dropped. The installed global
+  placer keeps a region's cells inside it, but treats every region as blocked for
+  the other cells, which then diverged or left the strips with the logic between
+  slices. The slices are placed as in C0, and lane 0's hash path still crosses two
+  channels (-41.3 ps after the global route's repair). A copy of each peel syndrome
+  beside the lanes that read it is the next change.
 - The fullest channel comes to about 74% at the end by estimate, over C0's plan.
-- The hash group needs the new partial registers as endpoints, and the west and
-  east register blocks need D0's own settings, since both touch the flow's shared
-  scripts.
+- The hash group takes the new partial registers as endpoints. The east register
+  block is not fixed by the flow; its capture clocks are held back by up to 60 ps
+  instead (run p26), and ``encode_enable_q`` is placed with the rest.

@@ -285,8 +285,10 @@ wrong records or hangs, and medium where it loses data only in a corner of its u
        69 ps (``doc/d0_stages.rst``). The RTL has the block; the tree and leaves are
        the floorplan's.
      - Run p21 gives the path at 800 ps on C0 (-66.3 ps to ``peel_busy_q``, -57.2 ps
-       at the record flops). Its figure at placement, clock tree and final database
-       waits for D0's physical build.
+       at the record flops). On D0 (run p26) it is +0.8 ps at placement, -30.9 ps at
+       the record flops and -36.2 ps at the full flags after the clock tree with C0's
+       30 ps port skew, and -23.3 ps with 60 ps; the paths are ten gates from the pin,
+       more than the tree of the plan.
    * - D3
      - One placement floor for every group did not follow from C0: C0 lost 51 ps in
        the merge loop and 24 ps in the hash from placement to the end, so a loop
@@ -295,7 +297,10 @@ wrong records or hangs, and medium where it loses data only in a corner of its u
      - Each group's floor is its C0 loss from that stage to the end plus 5 ps (merge
        loop +56 ps and hash +29 ps at placement), and the SRAM read and gate enable
        groups are judged from the clock tree on (``doc/d0_stages.rst``).
-     - The per-group tables of D0's placement and clock tree; not run yet.
+     - Run p26 with C0's placement settings: merge loop +81.7 ps and hash +0.7 ps at
+       placement (floors +56 and +29), SRAM read +59.5 ps and gate enables +117.1 ps
+       at the clock tree (floors +33 and +5). The hash group is under its floor, and
+       ended at -41.3 ps after the global route's repair.
    * - D4
      - A lockstep compare of every SRAM pin on every edge fails B0 against B0: the
        model drives random read data on edges without a read, and idle pins carry
@@ -313,8 +318,11 @@ wrong records or hangs, and medium where it loses data only in a corner of its u
        nothing, and C0's loss came from slice logic in the strips.
      - medium
      - The lanes hash the raw read word in the read cycle and correct it with the
-       salt row of the corrected bit, the slices take I1 partials, and the region
-       densities are set again from D0's synthesis with a region for each slice.
+       salt row of the corrected bit, and the slices take I1 partials. A region for
+       each slice was tried and dropped (run p26), so the placement is C0's.
      - Run p21 by unit (21 of 29 failing hash endpoints in the lanes, lane 0's tree
        in the west strip). The lockstep's ``errors`` run exercises the lanes'
-       correction. Region densities at placement wait for D0's physical build.
+       correction. Run p26: with a fence region per slice the placement diverged (full
+       height) or ended at -173.9 ps (hash -156.6 ps), because the logic between
+       slices went to the strips. Without regions the channels hold 49 to 52% and
+       lane 0's worst hash path crosses two channels.
