@@ -46,14 +46,19 @@ D0_FORMAL_CASE_merge_read_late := merge read_late
 D0_FORMAL_CASE_peel_removal_short := peel removal_short
 
 # D0's own copies of B0's gate, encoder and register proofs. They name D0's registers, so they run
-# only with D0 under test, on the files under test as they are. B0's own run in mk/b0_formal.mk.
+# only with D0 under test, on the files under test as they are. B0's own run in mk/b0_formal.mk. The
+# lanes and top proofs, and their cases, hold D0's raw hash branch and top registers against B0 and run
+# with D0 under test only.
 ifeq ($(D0_FORMAL_STAGES),d0)
-D0_FORMAL_PROOFS += gates encoder regs_mutant
+D0_FORMAL_PROOFS += gates encoder regs_mutant lanes top
 D0_FORMAL_TASKS_gates := prove reach
 D0_FORMAL_TASKS_encoder := prove
 D0_FORMAL_TASKS_regs_mutant := $(addprefix words_,$(FORMAL_SLICES)) reach
+D0_FORMAL_TASKS_lanes := pipeline decode key fix linear regroup restore select raw_0 raw_1 raw_2 hash_0 hash_1 hash_2 \
+  outputs reach
+D0_FORMAL_TASKS_top := fact_z fact_w fact_t fact_s fact_e fact_r fact_take registers
 D0_FORMAL_CASES += gates_peel_term gates_late_enable gates_gate_open gates_scan_ignored encoder_drop_merge \
-  regs_mutant_late
+  regs_mutant_late lanes_other_syndrome lanes_fix_row top_gate_reset_late
 D0_FORMAL_CASE_gates_peel_term := gates peel_term
 D0_FORMAL_CASE_gates_late_enable := gates late_enable
 D0_FORMAL_CASE_gates_gate_open := gates gate_open
@@ -63,6 +68,9 @@ D0_FORMAL_CASE_PATCH_gates_gate_open := tests/cases/d0_rtl_gate_open.patch
 D0_FORMAL_CASE_PATCH_gates_scan_ignored := tests/cases/d0_rtl_scan_ignored.patch
 D0_FORMAL_CASE_encoder_drop_merge := encoder drop_merge
 D0_FORMAL_CASE_regs_mutant_late := regs_mutant late
+D0_FORMAL_CASE_lanes_other_syndrome := lanes other_syndrome
+D0_FORMAL_CASE_lanes_fix_row := lanes fix_row
+D0_FORMAL_CASE_top_gate_reset_late := top gate_reset_late
 D0_FORMAL_MUTANTS := $(D0_FORMAL_DIR)/mutants/d0_salt_data_inverted/fre_regs_mutant.sv
 endif
 
