@@ -279,3 +279,13 @@ rest on its typical-only Liberty view and are estimates.
      - not run
      - not run
      - `p26_d0_placement.rst`
+   * - p27
+     - D0's detailed route and timing ECO on run p26's global route (``make d0-final``, commit bcb78f6); repair stage started, not ended in this record
+     - -32.0 (after the ECO, extracted, SS)
+     - not read
+     - +5.4 (after the ECO)
+     - 0
+     - 0 (router)
+     - not read
+     - not read
+     - `p27_d0_first_route.rst`
