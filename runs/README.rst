@@ -280,10 +280,10 @@ rest on its typical-only Liberty view and are estimates.
      - not run
      - `p26_d0_placement.rst`
    * - p27
-     - D0's detailed route and timing ECO on run p26's global route (``make d0-final``, commit bcb78f6); repair stage started, not ended in this record
-     - -32.0 (after the ECO, extracted, SS)
-     - not read
-     - +5.4 (after the ECO)
+     - D0's detailed route, timing ECO, repair and final database on run p26's global route (``make d0-final``, commit bcb78f6); no sign-off run
+     - -31.2 (final, flow's extracted timing, SS)
+     - -1,882
+     - +5.4 (FF)
      - 0
      - 0 (router)
      - not read

@@ -4,7 +4,7 @@ p27: D0's first detailed route and timing ECO
 The detailed route was started on run p26's global route database (-41.3 ps after
 its repair) by ``make d0-final`` in ``build/fre_d0`` at 8 threads (commit bcb78f6's
 flow and settings), so that D0's routed figures and what the later stages recover
-are known before the next placement attempt. It ended clean:
+are known before the next placement attempt. The chain ran to the final database:
 
 ::
 
@@ -29,20 +29,46 @@ the lanes' hash paths, the peel syndromes and the record register:
     round 5: 128 paths under 5 ps, 9 cells swapped, setup -32.0 ps
     after: setup -32.0 ps, hold 5.4 ps, 506 cells swapped for setup, 6 for hold
 
-The worst path did not move after the first round, so the ECO's SLVT swaps cannot
-close D0 alone. The routed repair stage (``mk/eco_repair.mk``) was started on the
-ECO's database. It had not ended when this record was written, so its figures, the
-hold touch-up, the final database, the own checks on it and the sign-off run are
-not in this record.
+The worst path did not move after the first round. The routed repair found no pin
+over a slew or capacitance limit and no clock sink over its target, swapped nothing
+and kept the ECO's database, and the hold touch-up swapped nothing either. The final
+database, timed one mode and corner a session on its extracted parasitics:
 
-What is known to fail and the next fixes, from runs p26 and p27:
+::
 
-- The lanes' hash paths: the peel syndrome and parity of the scanned unit reach the
-  lane's flip decode and salt row select from another channel. A copy of each
-  unit's syndrome and parity beside the lanes that read it moves the long wire ahead
-  of a register, as for the other copies of ``doc/d0_stages.rst``, but the copy's D
-  side is the SRAM read group's own path, which has 12 ps at the global route.
-- ``rec_ready`` to the export buffer's full flags and count: ten gates from the pin
-  with the capture clock already held back by 60 ps.
+    func at SS   setup worst slack -31.2 ps, total negative slack -1882.2 ps, failing endpoints 116
+                 hold  worst slack  16.9 ps
+    func at FF   setup worst slack 101.9 ps, hold worst slack 5.4 ps
+    shift at SS  setup worst slack 185.4 ps, hold worst slack 16.9 ps
+    shift at FF  setup worst slack 459.4 ps, hold worst slack 5.4 ps
+
+==============  ==============  ==================  ====================
+Group (ps)      global route    final (SS)          C0 p24 final
+==============  ==============  ==================  ====================
+merge loop      +44.5           +57.6               +108.2
+SRAM read       +12.1           +24.6               +64.7
+hash            -41.3           +1.8                +6.7
+gate enables    +75.2           +97.9               +83.5
+port inputs     -38.4           -31.2               +21.6
+port outputs    +14.1           +12.9               +177.9
+==============  ==============  ==================  ====================
+
+C0's figures are at 888.9 ps. Every failing endpoint of the final database is a bit
+of the record register, ``rec_ready`` to ``u_export.rec_data_q`` (-31.2 to about
+-29 ps): the lanes' hash paths closed with the ECO's SLVT twins, and the export
+buffer's full flags pass. The stage times were 1 h 54 min for the route, 8 min for
+the ECO, 1.5 min for the repair and 1 min for the final database. The sign-off run
+and the own checks beyond those listed in the README were not run on it.
+
+The next fixes, from runs p26 and p27:
+
+- ``rec_ready`` to the record register: its load select reaches 192 flops through
+  the pin's buffer and a tree, with their clocks already held back by up to 60 ps.
+  A register block fixed along the east pins and a select tree planned from the pin
+  (design review D2) are the fix at the cause.
+- The lanes' hash paths close only with SLVT twins (+1.8 ps). A copy of each unit's
+  peel syndrome and parity beside the lanes that read it would give them margin.
 - Merge unit 1's key pipeline and peel data in channel 2, which cost the route
   reserve on M3 to M7 and some of the route time.
+
+Layout: ``img/p27_d0_final.png`` and ``img/p27_d0_density.png``.
