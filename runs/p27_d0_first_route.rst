@@ -57,8 +57,13 @@ C0's figures are at 888.9 ps. Every failing endpoint of the final database is a 
 of the record register, ``rec_ready`` to ``u_export.rec_data_q`` (-31.2 to about
 -29 ps): the lanes' hash paths closed with the ECO's SLVT twins, and the export
 buffer's full flags pass. The stage times were 1 h 54 min for the route, 8 min for
-the ECO, 1.5 min for the repair and 1 min for the final database. The sign-off run
-and the own checks beyond those listed in the README were not run on it.
+the ECO, 1.5 min for the repair and 1 min for the final database. The own checks run on it
+are ``make d0-sram-gates`` (pass: advance 98.8 to 127.6 ps at SS and 68.1 to 79.9 ps
+at FF, gate clock slew at most 17.3 ps at TT), ``d0-clock-rules`` (pass, 0 of 347
+ruled nets off their rule after either route), ``d0-spares-final`` (pass, 2.36%,
+17.93 um), ``d0-targets`` (fails on 71,387 cells against the plan's 67,500; the rest
+pass, SLVT 11.8%) and ``d0-edge-fill`` (fails, 15 gaps). The sign-off run, power,
+drop, scan shift, idle power, the DRC draws and the hand-off views were not run.
 
 The next fixes, from runs p26 and p27:
 
