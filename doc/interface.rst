@@ -173,7 +173,8 @@ its key field gives its index. For each pure cell, in scan order, the peel:
 Each removal is complete before the scan reads the cell it changes, so the outcome
 is exactly that of this sequential description. A pass that sends at least one
 pure record makes progress. Passes repeat while the last one made progress and
-fewer than ``PEEL_PASS_LIMIT`` passes have run (a limit of 0 counts as 1). Then a
+fewer than ``PEEL_PASS_LIMIT`` passes have run (a limit of 0 counts as 1). The
+limit is read at the end of each pass. Then a
 leftover pass reads every cell in the same order, sends a leftover record of each
 cell whose 171 bits are not all zero or whose read is uncorrectable, and writes
 zero codewords to every cell. Finally an end-of-epoch record is sent. The closed
@@ -198,7 +199,9 @@ Records
 taken on a rising edge where both ``rec_valid`` and ``rec_ready`` are high, and the
 next record can be presented in the following cycle. While ``rec_valid`` is low,
 ``rec_data`` holds the last record presented (zero after a core reset). While
-``rec_valid`` is high and ``rec_ready`` low, ``rec_data`` does not change. Records
+``rec_valid`` is high and ``rec_ready`` low, ``rec_data`` does not change. Once
+``rec_valid`` is high it stays high until the record is taken, unless a core reset
+clears it. Records
 come out in the order of the peel description above.
 
 ==========  =====  ===========================================================
@@ -210,8 +213,10 @@ Bits        Width  Field
 180:173     8      epoch number of the closed set
 182:181     2      sub-table (0 in an end-of-epoch record)
 189:183     7      cell index (0 in an end-of-epoch record)
-190         1      the peel's read of this cell was corrected
-191         1      the peel's read of this cell was uncorrectable
+190         1      the peel's read of this cell was corrected (0 in an
+                   end-of-epoch record)
+191         1      the peel's read of this cell was uncorrectable (0 in an
+                   end-of-epoch record)
 ==========  =====  ===========================================================
 
 The flags describe the read that sent the record: the scan read for a pure record,
@@ -245,10 +250,12 @@ whose status is not 0 passes unchanged. A request header with a hop count other
 than zero passes with the hop count reduced by one. A request header with hop
 count zero is for this node, which sets its status and passes it on:
 
-- **Write.** The node ACKs when its transfer to the core domain is idle, no fetch
-  is waiting, and the core domain is out of reset, and NACKs otherwise. An ACKed
-  write is applied in the core domain some cycles later. It also empties the
-  holding register. The data word passes unchanged.
+- **Write.** The node ACKs when no write or fetch is in transfer to the core
+  domain or waiting for it, and the core domain is out of reset, and NACKs
+  otherwise. An ACKed write is applied in the core domain some cycles later. It
+  also empties the holding register. A read is therefore answered only on a try
+  with no ACKed write to this node since its fetch, so a master holds back its
+  writes to the node until a read is answered. The data word passes unchanged.
 - **Read.** If the holding register holds this address, the node ACKs and puts the
   held value in place of the data word, and the holding register becomes empty.
   Otherwise it NACKs and passes the data word unchanged. If it NACKs while the
@@ -262,6 +269,9 @@ within 1,024 ``ring_clk`` cycles. A fetch never starts while the holding registe
 is full, so no unanswered value is overwritten. The master retries a NACKed read on
 a later lap until it is answered. Each read answered from the holding register is
 fresh in the sense that it was fetched after the read that started the fetch.
+
+Each transfer is over within 16 ``ring_clk`` cycles, a write from its ACK and a
+fetch from its NACK or from the end of the write that it waited for.
 
 Registers
 ---------
@@ -285,7 +295,8 @@ Address  Name                 Access  Reset      Content
 0x0100   SALT_0 to SALT_152   WO      none       salt words, read as zero
 =======  ===================  ======  =========  =========================================
 
-Counters wrap at 2^32.
+Counters wrap at 2^32. A counter includes an event within 8 ``core_clk`` cycles of
+the edge that samples the descriptor or pulse or takes the record.
 
 ========  ==================  ==============================================
 Bits      STATUS field        Meaning
@@ -302,8 +313,9 @@ Bits      STATUS field        Meaning
 ========  ==================  ==============================================
 
 ``CONTROL.enable`` written before ``init_done`` takes effect when ``init_done`` is
-set. A change of enable takes effect in some core cycle after the write's ACK, so
-a test keeps descriptors away from it.
+set. A change of enable takes effect in some core cycle after the write's ACK and
+before a read of ``CONTROL`` started after that ACK returns the new value, so a
+test keeps descriptors away from it.
 
 The salts are the concatenation of the five matrices ``Q_0`` to ``Q_4`` (the two
 13-bit filter hashes, then the 7-bit hashes of sub-tables 0, 1 and 2), each stored
@@ -334,12 +346,15 @@ Reset                     Minimum length
 **Core reset alone.** From the third ``core_clk`` edge after ``core_rst_n`` falls,
 ``rec_valid`` is low, descriptors and pulses are ignored, and the registers take
 their reset values except the salts. Peels in progress and records in the export
-buffer are lost. While the ring node sees the core reset, it NACKs every request
-for this node, empties its holding register, withdraws any transfer in progress and
-discards read data caught after the reset began. A write that was ACKed before the
+buffer are lost. The ring node sees the core reset from the third ``ring_clk`` edge
+after ``core_rst_n`` falls up to the second after it rises. While it sees it, it
+NACKs every request for this node that it samples, empties its holding register,
+withdraws any transfer in progress and discards read data caught after the reset
+began. A write that was ACKed before the
 reset is either applied before the reset or lost, never applied after it. After
-``core_rst_n`` rises, the block clears all table cells in 128 cycles and then sets
-``STATUS.init_done``. The encoder starts disabled, with set A and epoch 0.
+``core_rst_n`` rises, the block clears all table cells in 128 cycles, then sets
+``STATUS.init_done`` on the 130th ``core_clk`` edge after the first edge that
+samples ``core_rst_n`` high, so a pulse is accepted from the 131st. The encoder starts disabled, with set A and epoch 0.
 
 **Ring reset alone.** From the third ``ring_clk`` edge after ``ring_rst_n`` falls
 the node is in reset. If the last word it sent was a header, it first sends that

@@ -127,7 +127,8 @@ never what ends its peel.
 flight after each sub-table, which gives 132 cycles a sub-table and 396 a pass. A
 pure cell costs up to 3 more cycles when it waits for the removal before it, because
 the reads behind it are issued again. From the pulse to the end-of-epoch record being
-taken, with ``rec_ready`` high, a peel of *P* passes with progress takes about
+taken, with ``rec_ready`` high, a peel of *P* passes (the last of them without
+progress) takes about
 6 + 396 (*P* + 1) cycles plus those stalls. Scratch simulations of the RTL of commit
 c75a3a5 (export buffer of 8 records, which does not change these figures while
 ``rec_ready`` is high) gave:
