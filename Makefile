@@ -5,7 +5,7 @@ include flow/config.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth scan floorplan pdn place cts groute route eco final targets targets-cases xcheck xcheck-cases idle-power idle-power-case spares spare-cases spares-final scan-shift scan-shift-cases scan-shift-final check check-cases early model-test ci signoff function ir-estimate hold-classes picture sram-gates edge-fill clean FORCE
+.PHONY: all synth scan floorplan pdn place cts groute route eco final targets targets-cases xcheck xcheck-cases idle-power idle-power-case spares spare-cases spares-final scan-shift scan-shift-cases scan-shift-final shift-clocks shift-clocks-final shift-clocks-case check check-cases early model-test ci signoff function ir-estimate hold-classes picture sram-gates edge-fill clean FORCE
 
 export FLOW_DIR := flow
 export TOP THREADS PLATFORM_DIR TECH_LEF CELL_LEFS SRAM SRAM_LEF SRAM_LIB SLOW_LIBS SS_LIBS FF_LIBS SEQ_LIB
@@ -372,6 +372,33 @@ scan-shift-cases: $(BUILD)/place/fre_place.odb
 	  || { cat $(BUILD)/scan_shift/skip_flop.log; exit 1; }
 	@echo "scan_shift.py rejects tests/cases/scan_shift_skip_flop.txt: $$(grep -m1 '^FAIL' $(BUILD)/scan_shift/skip_flop.log)"
 
+# Scan shift timing as the shift constraints give it, on the placed design unless SHIFT_CLOCKS_DB is
+# given: every flop clocked and every flop behind a clock gate timed. The case holds the scan enable
+# at the port, where it stops the clock at every gate.
+SHIFT_CLOCKS_DB ?= $(BUILD)/place/fre_place.odb
+SHIFT_CLOCKS_DIR ?= $(BUILD)/shift_clocks
+
+shift-clocks: $(SHIFT_CLOCKS_DB) shift-clocks-case
+	@mkdir -p $(SHIFT_CLOCKS_DIR)
+	INPUT=$(SHIFT_CLOCKS_DB) SHIFT_SDC=$(SDC_DIR)/fre_shift.sdc OUT=$(SHIFT_CLOCKS_DIR)/shift_clocks.txt \
+	  $(OPENROAD) flow/shift_clocks.tcl > $(SHIFT_CLOCKS_DIR)/shift_clocks.log 2>&1 \
+	  || { tail -5 $(SHIFT_CLOCKS_DIR)/shift_clocks.log; exit 1; }
+	@grep -E '^(worst|shift|PASS)' $(SHIFT_CLOCKS_DIR)/shift_clocks.log
+
+shift-clocks-final: $(BUILD)/final/fre_final.odb
+	$(MAKE) --no-print-directory shift-clocks SHIFT_CLOCKS_DB=$< SHIFT_CLOCKS_DIR=$(BUILD)/shift_clocks/final
+
+shift-clocks-case: $(SHIFT_CLOCKS_DB)
+	@mkdir -p $(SHIFT_CLOCKS_DIR)/case
+	@cp $(SDC_DIR)/fre_shift.sdc $(SHIFT_CLOCKS_DIR)/case/fre_shift.sdc
+	@patch -s --fuzz=0 --no-backup-if-mismatch $(SHIFT_CLOCKS_DIR)/case/fre_shift.sdc tests/cases/shift_scan_enable_at_port.patch
+	@if INPUT=$(SHIFT_CLOCKS_DB) SHIFT_SDC=$(SHIFT_CLOCKS_DIR)/case/fre_shift.sdc OUT=$(SHIFT_CLOCKS_DIR)/case/shift_clocks.txt \
+	    $(OPENROAD) flow/shift_clocks.tcl > $(SHIFT_CLOCKS_DIR)/case/shift_clocks.log 2>&1; then \
+	  echo "shift_clocks.tcl passed the scan enable held at the port"; exit 1; fi
+	@grep -q '^no hold path into the salt words' $(SHIFT_CLOCKS_DIR)/case/shift_clocks.log || \
+	  { tail -5 $(SHIFT_CLOCKS_DIR)/case/shift_clocks.log; exit 1; }
+	@echo "shift_clocks.tcl rejects tests/cases/shift_scan_enable_at_port.patch: $$(grep -m1 '^FAIL' $(SHIFT_CLOCKS_DIR)/case/shift_clocks.log)"
+
 early: $(BUILD)/place/fre_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $<
 
@@ -380,9 +407,9 @@ early: $(BUILD)/place/fre_place.odb
 # count, and the routes take turns (ROUTE_TURN). Each revision gets the command's whole run, the
 # project's own scripts and the hand-off views. Each step runs even when another fails, and make
 # fails at the end if any did. The command exits 0 when every failure is listed in signoff/pending.
-OWN_CHECKS := repair check spares-final scan-shift-final targets xcheck idle-power formal
-A1_OWN_CHECKS := a1-edge a1-edge-cases layer-compare spare-map a1-idle-power a1-scan-shift
-B0_OWN_CHECKS := b0-repair b0-check b0-spares-final b0-scan-shift-final b0-targets b0-xcheck b0-idle-power b0-gates \
+OWN_CHECKS := repair check spares-final scan-shift-final shift-clocks-final targets xcheck idle-power formal
+A1_OWN_CHECKS := a1-edge a1-edge-cases layer-compare spare-map a1-idle-power a1-scan-shift a1-shift-clocks
+B0_OWN_CHECKS := b0-repair b0-check b0-spares-final b0-scan-shift-final b0-shift-clocks-final b0-targets b0-xcheck b0-idle-power b0-gates \
   b0-gates-cases b0-formal
 # The pictures of a clean run go to runs/img/ under the name signoff_*.png.
 SIGNOFF_PICTURES := floorplan-picture floorplan-picture-a1 b0-floorplan-picture
@@ -438,7 +465,7 @@ function:
 b0-function: b0-synth
 	signoff run $(SIGNOFF_B0_CONFIG) --only lock,design,bench --out build/signoff/ci_b0
 
-ci: model-test check spares early function formal b0-function c0-ci d0-ci d0-lockstep-ci
+ci: model-test check spares shift-clocks early function formal b0-function c0-ci d0-ci d0-lockstep-ci
 
 clean:
 	rm -rf $(BUILD)

@@ -16,8 +16,10 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
-# Shift holds the scan enable high, which selects every flop's scan input and opens the clock gates.
-set_case_analysis 1 [get_ports scan_en]
+# Shift holds the scan enable high at every scan flop, which selects its scan input. The clock gates'
+# test enables are left free, because OpenSTA passes no clock edge through a gate whose test enable
+# is held at a constant 1, and the gated flops would go untimed.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == SE"]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -29,8 +31,9 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
 
-# Chain 15 is on ring_clk and the others on core_clk.
-set core_inputs [get_ports {desc_* rec_ready epoch_pulse}]
+# Chain 15 is on ring_clk and the others on core_clk. The scan enable is timed to the clock gates'
+# test enables, which are all on core_clk.
+set core_inputs [get_ports {desc_* rec_ready epoch_pulse scan_en}]
 set core_outputs [get_ports {rec_valid rec_data[*]}]
 for {set bit 0} {$bit < 15} {incr bit} {
   lappend core_inputs [get_ports "scan_in\[$bit\]"]

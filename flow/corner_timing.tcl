@@ -16,13 +16,6 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_DIR)/fre_$::env(MODE).sdc
 set_propagated_clock [all_clocks]
 
-# OpenSTA passes no clock edge through a clock gate whose test enable is held high, which would
-# leave the gated flops untimed in shift. The scan enable is therefore held at the flops' SE pins
-# instead of at the port.
-if {$::env(MODE) eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name == $::env(SCAN_TWIN)" *] -filter "name == SE"]
-}
 # The SDC's port loads come after the first reading and are timed only once it is read again.
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)

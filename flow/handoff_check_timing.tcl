@@ -64,13 +64,8 @@ puts "parasitics: [dict get $counts unannotated] drivers unannotated, [dict get 
 
 # constraints
 # The hand-off SDC must give exactly the checks and slacks that the project's SDC gave on the
-# database, with the same tool trap worked around in shift.
+# database.
 read_sdc $::env(SDC)
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set scan_flops [get_cells -filter "ref_name == $::env(SCAN_TWIN)" *]
-  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
-}
 check_setup -verbose -no_input_delay -no_output_delay -unconstrained_endpoints -multiple_clock -no_clock -loops \
   -generated_clocks > $checks/setup_$tag.txt
 set database [open $checks/sdc_${mode}_setup.txt]

@@ -16,15 +16,6 @@ read_sdc $::env(SDC_DIR)/fre_$mode.sdc
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp -digits 4 $out
 
-# OpenSTA passes no clock edge through a clock gate whose test enable is held high, so shift is timed
-# with the scan enable held at the flops' SE pins, as the flow times it. The written SDC keeps the
-# project's own case analysis at the port.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set scan_flops [get_cells -filter "ref_name == $::env(SCAN_TWIN)" *]
-  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
-}
-
 check_setup -verbose -no_input_delay -no_output_delay -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks \
   > $checks/sdc_${mode}_setup.txt
 set figures [open $checks/sdc_${mode}_timing.txt w]

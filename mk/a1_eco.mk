@@ -11,7 +11,7 @@ A1_ECO_VARS := A1_GATE_LIMIT MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_ADJUSTMEN
 export A1_GATE_LIMIT
 
 .PHONY: a1-synth a1-eco a1-final a1-signoff layer-compare layer-compare-case spare-map spare-map-a0 spare-map-a1 spare-map-case \
-  a1-idle-power a1-scan-shift
+  a1-idle-power a1-scan-shift a1-shift-clocks
 
 a1-synth: $(A1_DIR)/synth/fre_synth.v
 a1-eco: $(A1_DIR)/eco/fre_a1_route.odb
@@ -106,6 +106,9 @@ a1-idle-power: $(A1_DIR)/final/fre_final.odb $(A1_DIR)/rtl.patched $(A1_DIR)/tb.
 # scan shift through A0's chains on A1's netlist: A1's flop is a spare that A0 placed on a chain
 a1-scan-shift: $(A1_DIR)/final/fre_final.odb
 	python3 flow/scan_shift.py $(A1_DIR)/final/fre_final.v $(SCAN_MAP) --work $(A1_DIR)/scan_shift
+
+a1-shift-clocks: $(A1_DIR)/final/fre_final.odb
+	$(MAKE) --no-print-directory shift-clocks SHIFT_CLOCKS_DB=$< SHIFT_CLOCKS_DIR=$(A1_DIR)/shift_clocks
 
 # A1's own sign-off, after its own checks (the whole of both revisions: make signoff)
 a1-signoff: a1-final a1-synth a1-sources layer-compare spare-map-a1

@@ -40,7 +40,7 @@ $(B0_DIR)/tb.patched: $(wildcard tb/*) $(wildcard $(A1_TB_PATCH))
 
 # flow stages and checks of B0
 B0_TARGETS := synth scan floorplan pdn place cts groute route eco final repair targets spares spares-final \
-  scan-shift scan-shift-final xcheck idle-power check early hold-classes ir-estimate clock-rules clock-rules-case sram-gates edge-fill
+  scan-shift scan-shift-final shift-clocks shift-clocks-final xcheck idle-power check early hold-classes ir-estimate clock-rules clock-rules-case sram-gates edge-fill
 .PHONY: $(addprefix b0-,$(B0_TARGETS))
 
 $(addprefix b0-,$(B0_TARGETS)): b0-%: b0-sources

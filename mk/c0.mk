@@ -31,7 +31,7 @@ c0-ci:
 	signoff run signoff/fre_c0.toml --only lock,design --out build/signoff/ci_c0
 
 # C0's whole build and sign-off, in the order of make signoff's steps for each revision
-C0_OWN_CHECKS := repair clock-rules clock-rules-case sram-gates edge-fill check spares-final scan-shift-final targets xcheck idle-power \
+C0_OWN_CHECKS := repair clock-rules clock-rules-case sram-gates edge-fill check spares-final scan-shift-final shift-clocks-final targets xcheck idle-power \
   gates gates-cases formal
 c0-signoff:
 	@mkdir -p build; rm -f build/c0_failed.txt

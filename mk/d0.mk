@@ -77,7 +77,7 @@ d0-floorplan-picture:
 	$(call floorplan_picture,$(PICTURE_D0_DB),Sorell-FRE D0 final database of run $(PICTURE_RUN),$(PICTURE_RUN)_d0_floorplan.png)
 
 # D0's whole build and sign-off, in the order of C0's, with the lockstep run and the unit proofs
-D0_OWN_CHECKS := repair clock-rules clock-rules-case sram-gates edge-fill check spares-final scan-shift-final targets xcheck \
+D0_OWN_CHECKS := repair clock-rules clock-rules-case sram-gates edge-fill check spares-final scan-shift-final shift-clocks-final targets xcheck \
   idle-power gates gates-cases formal formal-cases lockstep lockstep-cases
 d0-signoff:
 	@mkdir -p build; rm -f build/d0_failed.txt
