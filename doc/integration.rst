@@ -101,7 +101,8 @@ Item                   Functional mode (``func``)                   Scan shift (
 clocks                 ``core_clk`` 888.9 ps, ``ring_clk`` 5 ns     both 10 ns
 uncertainty            27 ps setup, 8 ps hold                       the same
 on-chip variation      5% on cells and nets, 10% on the SRAM        the same
-``scan_en``            held at 0                                    held at 1
+``scan_en``            held at 0                                    held at 1 at the scan flops,
+                                                                    3 ns to the clock gates
 west inputs            400 ps                                       3 ns
 ``rec_ready``          440 ps                                       3 ns
 ``rec_*`` outputs      440 ps                                       3 ns
@@ -122,10 +123,13 @@ SS to +7.07 ps of setup and +24.57 ps of hold in ``func`` (run p9), the same set
 as sign-off's +7.1 ps, which loads one corner at a time and so picks the register
 per corner.
 
-OpenSTA passes no clock edge through a clock gate whose test enable is held high,
-so shift is timed with ``scan_en`` held at the scan flops' ``SE`` pins instead of at
-the port, as ``flow/corner_timing.tcl`` does. A top that times shift in OpenSTA
-needs the same.
+In shift the SDC holds the scan enable at 1 on the ``SE`` pin of every scan flop
+rather than at the port. A constant at the port would reach the test enables of the
+clock gates, and OpenSTA passes no clock edge through a gate whose test enable is
+held at 1, so every flop behind a gate would go untimed. The port is instead timed
+like the other scan inputs, which checks it at the gates' test enables. The hand-off
+SDC keeps this form, with the ``SE`` pins named one by one. ``make shift-clocks``
+checks on a database that every flop is clocked and timed in shift.
 
 Hand-off views
 --------------
