@@ -383,7 +383,7 @@ shift-clocks: $(SHIFT_CLOCKS_DB) shift-clocks-case
 	INPUT=$(SHIFT_CLOCKS_DB) SHIFT_SDC=$(SDC_DIR)/fre_shift.sdc OUT=$(SHIFT_CLOCKS_DIR)/shift_clocks.txt \
 	  $(OPENROAD) flow/shift_clocks.tcl > $(SHIFT_CLOCKS_DIR)/shift_clocks.log 2>&1 \
 	  || { tail -5 $(SHIFT_CLOCKS_DIR)/shift_clocks.log; exit 1; }
-	@grep -E '^(worst|shift|PASS)' $(SHIFT_CLOCKS_DIR)/shift_clocks.log
+	@grep -E '^(hold paths|shift|PASS)' $(SHIFT_CLOCKS_DIR)/shift_clocks.log
 
 shift-clocks-final: $(BUILD)/final/fre_final.odb
 	$(MAKE) --no-print-directory shift-clocks SHIFT_CLOCKS_DB=$< SHIFT_CLOCKS_DIR=$(BUILD)/shift_clocks/final

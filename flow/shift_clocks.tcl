@@ -103,7 +103,8 @@ foreach gate [$block getInsts] {
     [llength $short] [lrange $short 0 2]]
 }
 
-# one hold path into a salt word and one into the record register, as examples
+# hold paths into the salt words and the record register, as examples (no parasitics are read, so
+# their slacks mean nothing here)
 foreach {unit pattern} {"salt words" u_salt* "record register" u_export.rec_data_q*} {
   set pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" [get_cells -filter "name =~ $pattern" *]] \
     -filter "name == SI"]
@@ -112,9 +113,7 @@ foreach {unit pattern} {"salt words" u_salt* "record register" u_export.rec_data
     puts $report "no hold path into the $unit"
     incr gated_missing
   } else {
-    set path [lindex $paths 0]
-    puts $report [format "worst hold path into the %s at SS: %s, slack %.1f ps" $unit [get_full_name [$path pin]] \
-      [sta::time_sta_ui [$path slack]]]
+    puts $report "hold paths into the $unit, such as [get_full_name [[lindex $paths 0] pin]]"
   }
 }
 
