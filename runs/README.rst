@@ -289,3 +289,13 @@ rest on its typical-only Liberty view and are estimates.
      - not read
      - not read
      - `p27_d0_first_route.rst`
+   * - p28
+     - Shift constraints with the scan enable at the scan flops' ``SE`` pins (commit 9815f41) on a clean clone of 74544a9's flow: A0, A1 and C0 to their final databases and whole sign-off runs with ``--record`` (A0 PASS, 28; A1 PASS, 29; C0 PASS, 28); B0 to its global route only
+     - +7.1 (A0), +6.7 (C0), sign-off
+     - 0
+     - +8.1 (A0), +0.3 (C0), both modes, sign-off
+     - 0
+     - 0 (router)
+     - not read
+     - 11,033 (A0), 11,027 (C0) cells, sign-off
+     - `p28_shift_constraints.rst`, ``img/p28_c0_final.png``

@@ -17,7 +17,7 @@ fre,period_ns,0.8889
 fre,power_mw,211.077
 fre,setup_slack_ns,0.007069
 fre,synth_cells,57931
-fre,timed_endpoints,56432
+fre,timed_endpoints,56589
 fre,wire_length_um,539030
 fre_a1,bench_cycles,25103
 fre_a1,bench_descriptors_per_cycle,1
@@ -37,7 +37,7 @@ fre_a1,period_ns,0.8889
 fre_a1,power_mw,211.008
 fre_a1,setup_slack_ns,0.007069
 fre_a1,synth_cells,57961
-fre_a1,timed_endpoints,56434
+fre_a1,timed_endpoints,56591
 fre_a1,wire_length_um,539460
 fre_b0,bench_cycles,25070
 fre_b0,bench_descriptors_per_cycle,1
@@ -77,5 +77,5 @@ fre_c0,period_ns,0.8889
 fre_c0,power_mw,161.137
 fre_c0,setup_slack_ns,0.006717
 fre_c0,synth_cells,57916
-fre_c0,timed_endpoints,56390
+fre_c0,timed_endpoints,56563
 fre_c0,wire_length_um,555682
