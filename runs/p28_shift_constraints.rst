@@ -92,6 +92,14 @@ of their pins untimed), each after rejecting the case (18,073 untimed endpoints 
 A0's and A1's, 19,250 on C0's). Their floorplan stage ran again for the changed
 interface specification and gave the same database, so nothing after it ran.
 
+``make handoff`` and ``make handoff HANDOFF_DESIGN=fre_c0`` then wrote A0's and C0's
+views on this build, with each check passing after rejecting its broken view. The
+written shift SDC names every scan flop's ``SE`` pin (13,251 in A0, 13,213 in C0),
+and read back with the netlist and SPEF at SS it gives the database's figures: A0
+setup +181.87 ps and hold +24.57 ps, C0 +189.62 ps and +18.71 ps (the register of
+the port budgets is chosen once for the three corners there, so C0's hold differs
+from sign-off's +18.6 ps). A1's and B0's views were not written.
+
 B0 was not taken past its global route in this session, so B0 has not been signed
 off with the new constraints. Its flow reading with the scan enable at the ``SE``
 pins, which the new SDC now gives, was +2.6 ps of shift hold at FF (runs p15 and
