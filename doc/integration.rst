@@ -264,8 +264,9 @@ A0's place on the chip with no change at the top. What changes inside:
   model and is an estimate.
 
 B0's hand-off views are written by ``make handoff HANDOFF_DESIGN=fre_b0`` from its
-final database of run p15, and each is read back and checked. B0 is signed off in
-release 1.2 (whole sign-off and ``--release``).
+final database, and each is read back and checked. B0 is signed off in release 1.2
+(whole sign-off and ``--release``), and its whole sign-off with the present shift
+constraints passes too (run p29, +5.2 ps of hold at FF in both modes).
 
 The C0 derivative
 -----------------

@@ -299,3 +299,13 @@ rest on its typical-only Liberty view and are estimates.
      - not read
      - 11,033 (A0), 11,027 (C0) cells, sign-off
      - `p28_shift_constraints.rst`, ``img/p28_c0_final.png``
+   * - p29
+     - B0 from run p28's global route to its final database (``make b0-final``, commit 1697124), whole sign-off with ``--record`` (PASS, 28), ``b0-shift-clocks-final`` and hand-off views
+     - +8.3, sign-off
+     - 0
+     - +5.2 (FF), both modes, sign-off
+     - 0
+     - 0 (router)
+     - not read
+     - 11,040 cells, sign-off
+     - `p29_b0_shift_signoff.rst`, ``img/p29_b0_final.png``

@@ -57,7 +57,7 @@ fre_b0,period_ns,0.8889
 fre_b0,power_mw,161.299
 fre_b0,setup_slack_ns,0.008291
 fre_b0,synth_cells,57916
-fre_b0,timed_endpoints,56468
+fre_b0,timed_endpoints,56641
 fre_b0,wire_length_um,542699
 fre_c0,bench_cycles,25070
 fre_c0,bench_descriptors_per_cycle,1
