@@ -353,8 +353,8 @@ withdraws any transfer in progress and discards read data caught after the reset
 began. A write that was ACKed before the
 reset is either applied before the reset or lost, never applied after it. After
 ``core_rst_n`` rises, the block clears all table cells in 128 cycles, then sets
-``STATUS.init_done`` on the 130th ``core_clk`` edge after the first edge that
-samples ``core_rst_n`` high, so a pulse is accepted from the 131st. The encoder starts disabled, with set A and epoch 0.
+``STATUS.init_done`` on the 130th ``core_clk`` edge after ``core_rst_n`` rises,
+so a pulse is accepted from the 131st. The encoder starts disabled, with set A and epoch 0.
 
 **Ring reset alone.** From the third ``ring_clk`` edge after ``ring_rst_n`` falls
 the node is in reset. If the last word it sent was a header, it first sends that
